@@ -1,0 +1,56 @@
+{
+  "top": "fhlt_core",
+  "files": [
+    "rtl/hist_ram.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/frame_tracker.sv",
+    "rtl/signature_crc.sv",
+    "rtl/tx_scheduler.sv",
+    "rtl/tx_crossbar.sv",
+    "rtl/tx_path.sv",
+    "rtl/rx_extractor.sv",
+    "rtl/rx_checker.sv",
+    "rtl/seq_tracker.sv",
+    "rtl/stream_stats.sv",
+    "rtl/hist_lat_bin.sv",
+    "rtl/hist_dv_bin.sv",
+    "rtl/hist_bank.sv",
+    "rtl/rx_stats.sv",
+    "rtl/passthrough_station.sv",
+    "rtl/port_regs.sv",
+    "rtl/fhlt_port.sv",
+    "rtl/reset_control.sv",
+    "rtl/time_of_day.sv",
+    "rtl/pps_capture.sv",
+    "rtl/axi_lite_slave.sv",
+    "rtl/axi_bridge_clk.sv",
+    "rtl/top_regs.sv",
+    "rtl/reg_fabric.sv",
+    "rtl/port_link.sv",
+    "rtl/fhlt_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.138, "target_ns": 8.138},
+    {"port": "s_axi_aclk", "period_ns": 16.276, "target_ns": 16.276}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "fhlt_tb",
+    "files": ["model/fhlt_model.sv", "tb/fhlt_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fhlt_model.sv",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/fhlt_core/config.mk", "sdc": ["constraints/fhlt_core_func.sdc"]},
+  "goal": {"figure": "bench_signatures_per_frame", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+round of cases came later from a reading of the plan and the requirements.
+Each finding below has a failing case, the fix that the specification now
+carries, and the test or run that covers it. Bench runs are named by their
+``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 37 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - serious
+     - Two updates of one bin 2 or 3 cycles apart: the second reads before the first is written, or on the same edge, and one count is lost.
+     - Each bank operation compares its address with the three older ones in flight and takes the youngest match (4-input select).
+     - bench ``hist`` (spacings 1, 2, 3) and ``workload`` (spacings 2 and 3)
+   * - DR-02
+     - serious
+     - One stream owns all 15 placements and a bin saturates in about 75 s. A separate read then clear loses the updates between them.
+     - Software read and read-and-clear are operations of the bank pipeline and use its forwarding.
+     - bench ``hist``: read-and-clear of the peak bin at full rate
+   * - DR-03
+     - serious
+     - Signed delay variation binned by its leading one puts -1 in the top bin, and zero has no bin.
+     - Sign and log of the magnitude, with a bin for zero. Minimum, maximum and sum are signed.
+     - bench ``hist``: +1, -1 and 0 bins
+   * - DR-04
+     - serious
+     - With the station at the west edge, the 1.5 mm crossing follows the register and the 4.4 ns output delay fails by about 1.3 ns.
+     - Station at the east edge, so ``cap_out`` is driven by a register. The top's registers are balanced to the partitions' insertion.
+     - top-level timing of ``cap_out_*`` and ``pN_txo_*``; flat timing
+   * - DR-05
+     - serious
+     - Core reset while a read waits in a partition: no response, RVALID never rises, the bus hangs.
+     - The slave answers core-domain accesses with SLVERR from the cycle it sees the block flag; one already forwarded completes with SLVERR.
+     - bench ``reset_core``
+   * - DR-06
+     - serious
+     - A step of -150 us with signatures in flight gives latencies of -50 us.
+     - 2-bit epoch in the ID; a mismatch is counted apart, kept out of the statistics and restarts the delay variation.
+     - bench ``time``
+   * - DR-07
+     - serious
+     - The south control group and the clock trunk would fill about 90% of the Metal2 and Metal4 tracks of a 40 um channel.
+     - Cross-shaped spine with a 90 um vertical arm, AXI slave at its south end.
+     - top global route with no overflow and its congestion map
+   * - DR-08
+     - minor
+     - 157 inner-edge pins in a 60 um SRAM gap with 125 slots.
+     - Gap of 90 um; 11-bit register-bus address.
+     - partition pin placement and the floorplan check
+   * - DR-09
+     - minor
+     - A 13-bit partition word address needs 128 KiB for four ports.
+     - 11-bit word address, 8 KiB window per port.
+     - bench ``regs``: walk of the map
+   * - DR-10
+     - minor
+     - At 5 to 7 streams 512/STREAMS bins is not a power of two; stream 5 at STREAMS = 4 wraps into stream 1.
+     - 512 >> ceil(log2 STREAMS) bins; a stream at or above STREAMS is an ID error.
+     - bench ``errors``; elaboration at STREAMS 4 and 8
+   * - DR-11
+     - minor
+     - Arrivals 5, 6, 7, 6 and 5, 7, 6 look alike to a checker that keeps only the expected number.
+     - Per-stream window of 32 numbers, serial-number comparison, resync beyond the window.
+     - bench ``errors``
+   * - DR-12
+     - minor
+     - SRAM read margin is about 0.6 ns, not 0.9 ns.
+     - Figure corrected; capture flops at the macro pins, SRAM clock early.
+     - partition timing at the slow corner
+
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 37 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - serious
+     - A reset of one domain clears its request flops asynchronously while the other domain captures them, so a write lands with some bits cleared. An asynchronous core-reset flag in the AXI logic can accept a transfer that is never answered.
+     - Both edges of each reset pin are synchronized in its own domain. The block flag is a register read by the other domain as a timed synchronous path, and the flip-flops clear only after it.
+     - bench ``reset_axi`` and ``reset_core``; static timing of the flag paths
+   * - SR-2
+     - serious
+     - A core access during core reset is never accepted, so the status read behind it cannot get onto the bus.
+     - During core reset the slave answers core-domain accesses itself with SLVERR and forwards nothing.
+     - bench ``reset_core``
+   * - SR-3
+     - serious
+     - Reset clears flops but not the SRAM arrays, so bins start from power-up contents and disagree with the counts after a reset.
+     - Both banks are cleared for 512 cycles after each core reset. HIST_READY shows the end, and RX and histogram accesses wait for it.
+     - bench ``hist`` and ``reset_core``
+   * - SR-4
+     - serious
+     - Four steps within one flight bring the 2-bit epoch back to its value, and a wrong latency is recorded.
+     - A guard time after each step, longer than the longest link delay; a step within it waits as STEP_PENDING.
+     - bench ``time``
+
+
+The fix of SR-1 changes the plan, in which the AXI slave synchronized the
+core reset itself with asynchronous assertion. The clocks are synchronous, so
+the flag needs no synchronizer.

@@ -1,0 +1,74 @@
+# fhlt_core top level with the four fhlt_port partitions as hardened blocks
+
+FHLT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+FHLT_SCRIPTS = $(FHLT_ROOT)/flow/scripts
+
+export DESIGN_NAME = fhlt_core
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES ?= $(sort $(wildcard $(FHLT_ROOT)/rtl/*.sv))
+export SDC_FILE = $(FHLT_ROOT)/constraints/fhlt_core_flow.sdc
+export FHLT_SDC = $(SDC_FILE)
+
+# Partition views, written from the partition's own run
+PORT_VIEWS = $(FHLT_ROOT)/build/fhlt_port/views
+export ADDITIONAL_LEFS = $(PORT_VIEWS)/fhlt_port.lef
+export ADDITIONAL_SLOW_LIBS = $(PORT_VIEWS)/fhlt_port_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PORT_VIEWS)/fhlt_port_fast.lib
+# Synthesis reads the partition as a black box of its RTL, and the SRAM view
+# only lets that RTL elaborate.
+export ADDITIONAL_TYP_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export FHLT_PORT = fhlt_port
+
+# Both corners in every stage
+export CORNERS = slow fast
+export HOLD_SLACK_MARGIN = 0.03
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_BLACKBOXES = fhlt_port
+export SYNTH_CANONICALIZE_TCL = $(FHLT_SCRIPTS)/core_blackbox.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8138
+
+# Floorplan: a 2x2 array of partitions around a horizontal spine and a vertical arm
+export FHLT_RING = 20
+export FHLT_SPINE = 170
+export FHLT_ARM = 90
+PORT_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' $(FHLT_ROOT)/flow/fhlt_port/config.mk))
+DIE_SIZE := $(shell echo $(PORT_SIZE) | awk '{ printf "%.2f %.2f", 2 * $$1 + $(FHLT_ARM) + 2 * $(FHLT_RING), 2 * $$2 + $(FHLT_SPINE) + 2 * $(FHLT_RING) }')
+CORE_TOP := $(shell echo $(DIE_SIZE) | awk '{ printf "%.2f %.2f", 4.8 + int(($$1 - 9.6) / 0.48) * 0.48, 3.78 + int(($$2 - 7.56) / 3.78) * 3.78 }')
+export DIE_AREA = 0 0 $(DIE_SIZE)
+export CORE_AREA = 4.8 3.78 $(CORE_TOP)
+export MAKE_TRACKS = $(FHLT_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FHLT_SCRIPTS)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FHLT_SCRIPTS)/scan_replace.tcl
+export IO_CONSTRAINTS = $(FHLT_SCRIPTS)/core_pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2 Metal4
+export MACRO_PLACEMENT_TCL = $(FHLT_SCRIPTS)/core_macros.tcl
+export FHLT_MACRO_HALO = 4
+export TAPCELL_TCL = $(FHLT_SCRIPTS)/cut_rows.tcl
+export PDN_TCL = $(FHLT_SCRIPTS)/core_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FHLT_SCRIPTS)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FHLT_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export FHLT_SCAN_CHAINS = clk:8 s_axi_aclk:9
+export FHLT_ASYNC_PORTS = rst_n pps_in s_axi_aresetn
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FHLT_SCRIPTS)/post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1

@@ -1,0 +1,29 @@
+# One level of the core through the flow, included by each level's Makefile
+
+ROOT := $(abspath $(CURDIR)/../..)
+FLOW_HOME ?= /opt/orfs/flow
+WORK_HOME ?= $(ROOT)/build/$(LEVEL)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES)
+
+STAGES = synth floorplan place cts route finish
+
+.PHONY: $(STAGES) elapsed clean_synth clean_floorplan clean_place clean_cts
+$(STAGES) elapsed clean_synth clean_floorplan clean_place clean_cts:
+	$(ORFS) $@
+
+# Any other ORFS target, e.g. make orfs-do-3_3_place_gp
+orfs-%:
+	$(ORFS) $*
+
+# Layout picture of a stage (PNG, cells coloured by module), e.g. make picture PICTURE_STAGE=3_place
+PICTURE_STAGE ?= 3_place
+RESULTS = $(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/base
+.PHONY: picture
+picture:
+	PICTURE_ODB=$(RESULTS)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(WORK_HOME)/$(PICTURE_STAGE).boxes \
+	  openroad -no_init -exit $(ROOT)/flow/scripts/picture_boxes.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(ROOT)/flow/scripts/layout_picture.py \
+	  -rd boxes=$(WORK_HOME)/$(PICTURE_STAGE).boxes -rd png_file=$(WORK_HOME)/$(PICTURE_STAGE).png \
+	  -rd width=$(PICTURE_WIDTH) -rd height=$(PICTURE_HEIGHT)

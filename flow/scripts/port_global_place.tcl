@@ -1,0 +1,3 @@
+# After global placement: SRAM capture flops to their pins, then the scan chains
+source [file join [file dirname [info script]] sram_capture.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -1,0 +1,24 @@
+# Views of the placed partition for fhlt_core: the abstract LEF, or the timing model of one corner
+#
+# One corner is loaded per session. With several loaded, the fast view takes
+# the slow corner's clock-to-output and hides hold misses at the top.
+
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_ODB)
+
+# The port driver of the SDC would count into every arc of the model, so it
+# is left out of these sessions.
+proc set_driving_cell {args} {}
+read_sdc $::env(VIEW_SDC)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+if {$::env(VIEW_KIND) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
+} else {
+  write_timing_model -library_name fhlt_port_$::env(VIEW_KIND) -cell_name fhlt_port $::env(VIEW_OUT)
+}
