@@ -33,24 +33,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.138, "target_ns": 8.138},
-    {"port": "s_axi_aclk", "period_ns": 16.276, "target_ns": 16.276}
+    {
+      "port": "clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "s_axi_aclk",
+      "period_ns": 16.276,
+      "target_ns": 16.276
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fhlt_tb",
-    "files": ["model/fhlt_model.sv", "tb/fhlt_tb.sv"],
+    "files": [
+      "model/fhlt_model.sv",
+      "tb/fhlt_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=errors",
+      "+test=time",
+      "+test=hist",
+      "+test=regs",
+      "+test=passthrough",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fhlt_model.sv",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/fhlt_core/config.mk", "sdc": ["constraints/fhlt_core_func.sdc"]},
-  "goal": {"figure": "bench_signatures_per_frame", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fhlt_core/config.mk",
+    "sdc": [
+      "constraints/fhlt_core_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_signatures_per_frame",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

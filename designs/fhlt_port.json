@@ -54,7 +54,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=errors",
+      "+test=time",
+      "+test=hist",
+      "+test=regs",
+      "+test=passthrough",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both"
     ],
     "instance": "dut.u_port0"
   },

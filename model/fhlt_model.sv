@@ -1,4 +1,4 @@
-// Reference model of fhlt_core: time base, TX insertion, RX checks, statistics and registers
+// Reference model of fhlt_core, written from the specification
 `timescale 1ns/1ps
 
 package fhlt_model_pkg;
@@ -265,13 +265,6 @@ package fhlt_model_pkg;
     endcase
   endfunction
 
-  function automatic bit stats_equal(stream_t a, stream_t b);
-    for (int i = 0; i < 16; i++)
-      if (i != 4 && i != 9 && stream_value(a, i, 0) != stream_value(b, i, 0))
-        return 0;
-    return a.lat_sum == b.lat_sum && a.dv_sum == b.dv_sum;
-  endfunction
-
   // Time of day
 
   typedef struct {
@@ -507,7 +500,7 @@ package fhlt_model_pkg;
     longint      frames_sent;
     longint      sigs_recorded;
 
-    // STATS_CLEAR while records are in flight: one state per possible cut
+    // STATS_CLEAR in flight, one state per possible cut
     bit          cut_open;
     longint      cut_lo;
     longint      cut_hi;
@@ -520,6 +513,12 @@ package fhlt_model_pkg;
 
     function new(int port);
       index = port;
+      sigs_sent = 0;
+      frames_sent = 0;
+      sigs_recorded = 0;
+      for (int s = 0; s < STREAMS; s++)
+        sigs_sent_stream[s] = 0;
+      cut_open = 0;
       reset();
     endfunction
 
@@ -784,7 +783,7 @@ package fhlt_model_pkg;
       cut_delta[s].push_back(delta);
     endfunction
 
-    // Histogram hits follow the uncleared state; each cut keeps the corrections it would need
+    // Histogram hits follow the uncleared state, and each cut keeps the corrections it needs
     function void cut_follow(int s, longint done, logic [15:0] id, logic [31:0] n, logic [63:0] stamp,
                              logic [63:0] arrival, logic [1:0] arrival_epoch, outcome_t main);
       outcome_t o;
@@ -839,10 +838,10 @@ package fhlt_model_pkg;
       logic [15:0] other;
       int a;
       int b;
-      if (value[15:8] > 8'd224)
-        return 0;
       if (!value[0])
         return 1;
+      if (value[15:8] > 8'd224)
+        return 0;
       a = int'(value[15:8]);
       for (int q = 0; q < PLACES; q++) begin
         if (q == p)
@@ -927,7 +926,7 @@ package fhlt_model_pkg;
       endcase
     endfunction
 
-    // Response of a write with full strobes; apply does the effect
+    // Response of a full-strobe write
     function logic [1:0] write_resp(int offset, logic [31:0] data);
       int p;
       if (!mapped(offset))
@@ -989,7 +988,7 @@ package fhlt_model_pkg;
     endfunction
   endclass
 
-  // The core: top registers, time of day and the four ports
+  // Top registers, time of day and the four ports
 
   class core_model;
     tod_model    tod;
@@ -1000,7 +999,7 @@ package fhlt_model_pkg;
     logic [31:0] step_lo;
     logic [31:0] step_hi;
     logic [31:0] guard;
-    logic [63:0] tod_latch_ns_hi;
+    logic [31:0] tod_latch_ns_hi;
     logic [31:0] tod_latch_frac;
     tod_t        pps_value;
     logic [31:0] pps_latch_hi;
@@ -1063,7 +1062,7 @@ package fhlt_model_pkg;
       endcase
     endfunction
 
-    // Plain registers; the time and 1PPS captures are checked by the bench
+    // TOD_NS_LO is checked by the bench
     function void read(logic [15:0] addr, bit effect, longint now, output logic [31:0] value,
                        output logic [1:0] resp);
       int offset;
@@ -1093,7 +1092,7 @@ package fhlt_model_pkg;
         return;
       end
       case (offset)
-        16'h104: value = tod_latch_ns_hi[31:0];
+        16'h104: value = tod_latch_ns_hi;
         16'h108: value = tod_latch_frac;
         16'h110: value = {24'd0, incr_ns};
         16'h114: value = incr_frac;

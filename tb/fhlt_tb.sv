@@ -13,8 +13,8 @@ module fhlt_tb;
   real    period_ns;
   logic   clk = 1'b0;
   logic   s_axi_aclk = 1'b0;
-  bit     aclk_phase;
-  longint cyc;
+  bit     aclk_phase = 0;
+  longint cyc = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -153,11 +153,11 @@ module fhlt_tb;
 
   core_model model;
   string     test_name;
-  int        errors;
+  int        errors = 0;
   longint    watchdog_cycles = 400000;
-  longint    words_checked;
-  longint    stamps_checked;
-  longint    reads_checked;
+  longint    words_checked = 0;
+  longint    stamps_checked = 0;
+  longint    reads_checked = 0;
   int        tx_latency_figure = -1;
   int        pass_latency_figure = -1;
 
@@ -244,41 +244,34 @@ module fhlt_tb;
   } sched_t;
 
   gen_t     gen [4];
-  rx_mode_e rx_mode [4];
+  rx_mode_e rx_mode [4] = '{default: RX_IDLE};
   int       rx_src [4];
   int       rx_delay [4];
-  longint   loop_from [4];
+  longint   loop_from [4] = '{default: NEVER};
   sched_t   craft_q [4][$];
-  longint   craft_next [4];
+  longint   craft_next [4] = '{default: 0};
   word_t    txi_hist [4][8];
-  longint   txi_hist_cycle [4][8];
+  longint   txi_hist_cycle [4][8] = '{default: '{default: -1}};
   word_t    txo_ring [4][RING];
-  longint   tod_observed;
+  longint   tod_observed = -1;
 
   // Pass-through sources and expectations
   int           cap_valid_pct = 60;
-  int           cap_hold_cycles;
+  int           cap_hold_cycles = 0;
   logic [136:0] cap_hist_data [2][4];
   logic         cap_hist_valid [2][4];
   logic [136:0] cap_last [2];
-  bit           cap_known [2];
+  bit           cap_known [2] = '{default: 0};
 
   // Latency probes
-  bit           tx_probe_armed [4];
+  bit           tx_probe_armed [4] = '{default: 0};
   longint       tx_probe_cycle [4];
   logic [63:0]  tx_probe_data [4];
-  bit           cap_probe_armed [2];
+  bit           cap_probe_armed [2] = '{default: 0};
   longint       cap_probe_cycle [2];
   logic [136:0] cap_probe_data [2];
   int           tx_probe_result [4];
   int           cap_probe_result [2];
-
-  function automatic void gen_stop_all();
-    for (int p = 0; p < 4; p++) begin
-      gen[p].run = 0;
-      gen[p].hold = 0;
-    end
-  endfunction
 
   function automatic word_t gen_step(int p);
     word_t w;
@@ -349,7 +342,7 @@ module fhlt_tb;
     return w;
   endfunction
 
-  // TX check against the model; the stamps also narrow down a pending time change
+  // TX check. The stamps also narrow down the cycle of a pending time change.
   function automatic void tx_check(int p);
     word_t in;
     tx_out_t o;
@@ -435,6 +428,8 @@ module fhlt_tb;
     cap_in_data[h]  = d;
     cap_hist_data[h][slot]  = d;
     cap_hist_valid[h][slot] = v;
+    if (cyc < 2)
+      return;
     slot = int'((cyc - 2) % 4);
     past_data  = cap_hist_data[h][slot];
     past_valid = cap_hist_valid[h][slot];
@@ -454,8 +449,8 @@ module fhlt_tb;
     end
   endfunction
 
-  // Cycle engine: every input changes and every output is judged at the falling edge of clk
-  bit engine_on;
+  // Cycle engine at the falling edge of clk
+  bit engine_on = 0;
 
   always @(negedge clk) begin
     word_t w;
@@ -508,10 +503,13 @@ module fhlt_tb;
       if (cap_hold_cycles > 0)
         cap_hold_cycles--;
 
-      if (cyc >= quiet_lo && cyc <= quiet_hi)
+      if (cyc >= quiet_lo && cyc <= quiet_hi) begin
         for (int p = 0; p < 4; p++)
           if (txo_valid[p] !== 1'b0)
             fail($sformatf("port %0d txo_valid is 1 during core reset", p));
+        if (irq !== 1'b0)
+          fail("irq is 1 during core reset");
+      end
       if (cyc >= quiet_lo && cyc <= cap_quiet_hi)
         for (int h = 0; h < 2; h++)
           if (cap_out_valid[h] !== 1'b0)
@@ -532,18 +530,16 @@ module fhlt_tb;
     repeat (n) @(negedge clk);
   endtask
 
-  // AXI4-Lite master; inputs change just after a rising edge of s_axi_aclk
+  // AXI4-Lite master, driving just after each rising edge of s_axi_aclk
 
   longint write_handshake_cycle;
   longint write_response_cycle;
-  longint read_handshake_cycle;
   longint read_response_cycle;
-  longint write_started_cycle;
   longint read_started_cycle;
   bit     axi_jitter = 1;
-  bit     tod_ctrl_armed;
+  bit     tod_ctrl_armed = 0;
   logic [31:0] tod_ctrl_data;
-  logic [1:0] last_served;   // 1 read, 2 write
+  logic [1:0] last_served = 0;   // 1 read, 2 write
 
   task automatic drive_point();
     @(negedge clk);
@@ -594,7 +590,6 @@ module fhlt_tb;
     ok = 0;
     resp = 2'b11;
     drive_point();
-    write_started_cycle = cyc;
     forever begin
       if (!s_axi_aresetn) begin
         axi_idle();
@@ -690,8 +685,6 @@ module fhlt_tb;
         axi_idle();
         return;
       end
-      if (ar_now)
-        read_handshake_cycle = cyc;
       ar_done |= ar_now;
       if (r_done)
         break;
@@ -777,7 +770,8 @@ module fhlt_tb;
       fail($sformatf("read of %04h %s: %08h, expected %08h", addr, what, data, expected));
   endtask
 
-  // Register operations run in one process, so the AXI code exists once
+  // Every transfer runs in this one process. Verilator inlines tasks, and a copy of the AXI
+  // code at each call site made the C++ build take most of an hour.
 
   typedef enum int {OP_WRITE, OP_WRITE_RAW, OP_READ_RAW, OP_CHECK, OP_PAIR} op_e;
 
@@ -788,7 +782,7 @@ module fhlt_tb;
   logic [15:0] op_raddr;
   logic [15:0] op_list[$];
   string       op_what;
-  bit          op_req;
+  bit          op_req = 0;
   logic [1:0]  op_resp;
   logic [31:0] op_rdata;
   bit          op_ok;
@@ -879,7 +873,7 @@ module fhlt_tb;
     reg_check(port_addr(p, offset), what);
   endtask
 
-  // Core-domain registers are settled; the TOD read is checked against the cycles of the transfer
+  // TOD_NS read, matched against every cycle of the transfer
   task automatic tod_read_check();
     logic [31:0] lo;
     logic [31:0] hi;
@@ -906,7 +900,7 @@ module fhlt_tb;
       fail($sformatf("TOD_NS %08h_%08h frac %08h is no value of cycles %0d to %0d (first %016h frac %08h)",
                      hi, lo, frac, first, last, v[95:32], v[31:0]));
     end
-    model.tod_latch_ns_hi = {32'd0, hi};
+    model.tod_latch_ns_hi = hi;
     model.tod_latch_frac = frac;
   endtask
 
@@ -1035,7 +1029,8 @@ module fhlt_tb;
     wait_core_ready();
   endtask
 
-  // Pin-to-pin latency of a marked word; trackers must be unlocked
+  // Pin-to-pin latency of a marked word. The trackers must still be unlocked, or the word
+  // would count as a frame word.
   task automatic measure_latency();
     for (int p = 0; p < 4; p++) begin
       tx_probe_data[p] = {16'hC0DE, 16'(p), 32'($urandom)};
@@ -1142,7 +1137,7 @@ module fhlt_tb;
         port_write(p, (tx ? 16'h040 : 16'h080) + 4 * i, tx ? {16'd0, pl[i]} : {16'd0, pl[i][15:8], 8'h01});
   endtask
 
-  // Sender's TX table and tag, receiver's RX table and tag, and the loop between them
+  // One link, sender's TX side and receiver's RX side
   task automatic link(int sender, int receiver, places_t pl, logic [8:0] tag);
     port_write(sender, 16'h00C, {23'd0, tag});
     port_write(receiver, 16'h010, {23'd0, tag});
@@ -1179,19 +1174,6 @@ module fhlt_tb;
     end while (busy && cyc < deadline);
     if (busy)
       fail("bench: traffic does not finish");
-  endtask
-
-  task automatic hold_all();
-    bit busy;
-    for (int p = 0; p < 4; p++)
-      gen[p].hold = 1;
-    do begin
-      @(negedge clk);
-      busy = 0;
-      for (int p = 0; p < 4; p++)
-        if (gen[p].word != 0)
-          busy = 1;
-    end while (busy);
   endtask
 
   // Loops empty and the RX results written
@@ -1330,17 +1312,9 @@ module fhlt_tb;
     irq_check();
   endtask
 
-  function automatic longint lat_count_total(int p);
-    longint n;
-    n = 0;
-    for (int s = 0; s < STREAMS; s++)
-      n += model.port[p].stream[s].lat_count;
-    return n;
-  endfunction
+  // Reads during traffic must return a value that the model held during the transfer
 
-  // Reads during traffic: the value must be one that the model held in the window of the transfer
-
-  bit          track_on;
+  bit          track_on = 0;
   logic [15:0] track_addr;
   bit          track_wide;
   logic [63:0] track_values[$];
@@ -1395,6 +1369,32 @@ module fhlt_tb;
       model.port[(addr - 16'h8000) / 16'h2000].sum_latch = hi;
   endtask
 
+  // 1PPS capture of an unknown cycle between first and last
+  task automatic pps_read_check(longint first, longint last);
+    logic [31:0] lo;
+    logic [31:0] hi;
+    logic [31:0] frac;
+    logic [1:0] resp;
+    tod_t v;
+    logic [1:0] e;
+    bit found;
+    reg_read(16'h0130, lo, resp);
+    reg_read(16'h0134, hi, resp);
+    reg_read(16'h0138, frac, resp);
+    found = 0;
+    for (longint c = first; c <= last; c++) begin
+      model.tod.committed(c, v, e);
+      if (!found && v[63:32] == lo && v[95:64] == hi && v[31:0] == frac) begin
+        found = 1;
+        model.pps_value = v;
+        model.pps_latch_hi = hi;
+        model.pps_latch_frac = frac;
+      end
+    end
+    if (!found)
+      fail($sformatf("1PPS capture %08h_%08h frac %08h is no time of cycles %0d to %0d", hi, lo, frac, first, last));
+  endtask
+
   // 1PPS pulse first sampled high at the edge that ends cycle s
   task automatic pps_pulse();
     tod_t v;
@@ -1446,7 +1446,7 @@ module fhlt_tb;
 
   // Runs
 
-  // Stream read-out that settles a STATS_CLEAR which met records in flight
+  // Read-out that settles a STATS_CLEAR which met records in flight
   task automatic check_stream_cut(int p, int s);
     logic [31:0] got [16];
     logic [1:0] resp;
@@ -1524,6 +1524,19 @@ module fhlt_tb;
     return best;
   endfunction
 
+  // Completion spacing between consecutive signatures of a table
+  function automatic bit has_spacing(places_t pl, int spacing);
+    int ends [$];
+    for (int i = 0; i < PLACES; i++)
+      if (pl[i][0])
+        ends.push_back(last_word(int'(pl[i][15:8])));
+    ends.sort();
+    for (int i = 1; i < ends.size(); i++)
+      if (ends[i] - ends[i - 1] == spacing)
+        return 1;
+    return 0;
+  endfunction
+
   // workload: 15 signatures per frame on every port, then 14 at random offsets
   task automatic test_workload();
     longint frames_a [4];
@@ -1540,7 +1553,7 @@ module fhlt_tb;
     for (int p = 0; p < 4; p++)
       delays[p] += $urandom_range(0, 8);
 
-    // every placement of port 0 on one stream, so one bin takes a hit every second cycle
+    // port 0 on one stream, one bin hit every second cycle
     for (int p = 0; p < 4; p++) begin
       port_tag[p] = 9'($urandom);
       port_places[p] = places_tiled(p == 0 ? 5 : -1);
@@ -1571,9 +1584,11 @@ module fhlt_tb;
         lowest = total;
     end
 
-    // 14 signatures at random offsets: shared words, unaligned starts, ends three cycles apart
+    // 14 signatures at random offsets
     for (int p = 0; p < 4; p++) begin
-      port_places[p] = places_random(14, p == 0 ? 2 : -1);
+      do
+        port_places[p] = places_random(14, p == 0 ? 2 : -1);
+      while (p == 0 && !(has_spacing(port_places[p], 2) && has_spacing(port_places[p], 3)));
       link(p, (p + 1) % 4, port_places[p], port_tag[p]);
     end
     @(negedge clk);
@@ -1626,7 +1641,7 @@ module fhlt_tb;
       end
       wait_cycles(300);
 
-      // placement write while a frame is under way: the next sof takes it
+      // placement write under a frame
       p = $urandom_range(0, 3);
       q = perm[p];
       gen[p].hold = 1;
@@ -1647,7 +1662,7 @@ module fhlt_tb;
 
       check_all(4);
 
-      // STATS_CLEAR with nothing in flight, error counters too
+      // STATS_CLEAR when idle
       p = $urandom_range(0, 3);
       port_write(p, 16'h02C, {23'd0, 1'b1, 8'($urandom)});
       check_port(p, 0);
@@ -1671,12 +1686,12 @@ module fhlt_tb;
     reg_write(16'h0144, 32'h002);
     rx_mode[1] = RX_CRAFT;
 
-    // check order: CRC, then tag, then stream
+    // check order CRC, tag, stream
     craft_one(1, csig(offset, 0, 10, 500, tag));
     craft_one(1, csig(offset, 0, 11, 500, tag, 0, 1));
     craft_one(1, csig(offset, 0, 12, 500, tag ^ 9'h001));
     craft_one(1, csig(offset, 0, 13, 500, tag ^ 9'h100, 0, 1));
-    // stream 7 is the highest of STREAMS = 8, so it is accepted; the port field is not checked
+    // stream 7 and a foreign port field
     craft_one(1, csig(offset, 7, 1, 600, tag));
     craft_wait();
     check_port(1, 0);
@@ -1694,7 +1709,7 @@ module fhlt_tb;
     // a far-end restart
     seqs = '{100000, 0, 1};
     foreach (seqs[i]) craft_one(1, csig(offset, 4, seqs[i], 900, tag));
-    // window edges: gap of 1023, late and duplicate, resync at 1024 and at -33, late at -32
+    // window edges
     seqs = '{1, 1025, 1024, 1025, 2050, 2018, 1987, 1988};
     foreach (seqs[i]) craft_one(1, csig(offset, 5, seqs[i], 1000 + i, tag));
     craft_wait();
@@ -1710,7 +1725,7 @@ module fhlt_tb;
     craft_one(1, csig(offset, 6, 4, 2002, tag, 3));
     craft_one(1, csig(offset, 6, 5, 2002, tag));
     craft_one(1, csig(offset, 6, 6, 2010, tag));
-    // range: negative, exactly 2^32, just below 2^32, and saturated delay variations
+    // range exclusions and saturated delay variation
     craft_one(1, csig(offset, 1, 1, -64'sd5, tag));
     craft_one(1, csig(offset, 1, 2, 64'h1_0000_0000, tag));
     craft_one(1, csig(offset, 1, 3, 64'h0_FFFF_FFFF, tag));
@@ -1726,7 +1741,7 @@ module fhlt_tb;
     port_write(1, 16'h02C, 32'h100);
     check_port(1, 0);
 
-    // DR-11: 32-bit wrap of the sequence number through the TX path
+    // DR-11: 32-bit wrap through the TX path
     pl = '{default: 16'h0};
     pl[3] = tx_entry(40, 3);
     pl[9] = tx_entry(121, 3);
@@ -1742,7 +1757,7 @@ module fhlt_tb;
     check_stream(3, 3);
     port_check(2, 16'h0C0 + 4 * 3, "TX_SEQ after the wrap");
 
-    // placements that leave the payload or overlap are refused with no effect
+    // refused placements
     for (int t = 0; t < 2; t++) begin
       int base;
       base = t ? 16'h080 : 16'h040;
@@ -1765,6 +1780,11 @@ module fhlt_tb;
       port_write(0, base + 52, tx_entry(136, 6));
       port_write(0, base + 8, 32'h0);
       port_write(0, base + 12, {16'hFFFF, 16'h0000});
+      // a disabled entry is stored as written, even beyond the payload
+      port_write(0, base + 24, {16'hFFFF, 8'd250, 8'h70});
+      port_write(0, base + 28, {16'h0, 8'd255, 8'h00});
+      port_write(0, base + 24, {16'h0, 8'd250, 8'h71});
+      port_write(0, base + 32, {16'h0, 8'd1, 8'h00});
       for (int i = 0; i < PLACES; i++)
         port_check(0, base + 4 * i, "placement after refusals");
     end
@@ -1800,14 +1820,14 @@ module fhlt_tb;
     wait_cycles(250);
     tod_read_check();
 
-    // DR-06: a positive step with signatures in flight
+    // DR-06: step with signatures in flight
     reg_write(16'h0118, 32'd1000);
     reg_write(16'h011C, 32'd0);
     reg_write(16'h0120, 32'h1);
     wait_tod_settled();
     first_step = model.tod.last_step;
 
-    // a step inside the guard is held as STEP_PENDING and keeps its offset
+    // step inside the guard
     reg_write(16'h0118, -32'sd3000);
     reg_write(16'h011C, 32'hFFFF_FFFF);
     reg_write(16'h0120, 32'h1);
@@ -1824,7 +1844,7 @@ module fhlt_tb;
     wait_cycles(30);
     reg_check(16'h0124, "TOD_STATUS in the guard");
 
-    // SR-4: four step requests within one flight; the guard lets one through and holds one
+    // SR-4: four step requests in one flight
     while (cyc < model.tod.guard_end + 10)
       @(negedge clk);
     reg_write(16'h0118, 32'd1000);
@@ -1842,7 +1862,7 @@ module fhlt_tb;
           fail($sformatf("bench: port %0d stream %0d recorded a latency of %0d ns across steps", q, s,
                          model.port[q].stream[s].lat_max));
 
-    // with the guard below the flight time, four steps bring the epoch round
+    // guard below the flight time
     while (cyc < model.tod.guard_end + 10)
       @(negedge clk);
     reg_write(16'h0128, 0);
@@ -1857,7 +1877,7 @@ module fhlt_tb;
         longest = model.port[0].stream[s].lat_max;
     note($sformatf("longest latency on port 0 after four unguarded steps: %0d ns", longest));
 
-    // rate and step in one write, then a step past 2^32 ns
+    // rate and step together, step past 2^32 ns
     reg_write(16'h0114, 32'h4355_5555);
     reg_write(16'h0118, 32'd500);
     reg_write(16'h011C, 32'd0);
@@ -1919,7 +1939,7 @@ module fhlt_tb;
     for (int p = 1; p < 4; p++)
       check_bins(p, 24);
 
-    // port 0 sends every placement on stream 1 to port 1, which reads and clears
+    // port 0 to port 1 on one stream
     port_tag[0] = 9'h1C3;
     port_places[0] = places_tiled(1);
     link(0, 1, port_places[0], port_tag[0]);
@@ -1930,7 +1950,7 @@ module fhlt_tb;
     traffic(0, -1);
     wait_cycles(300);
 
-    // DR-02: read-and-clear of the peak bin during full-rate traffic
+    // DR-02: read-and-clear at full rate
     peak = hottest(1, 0, 1);
     dv_zero = 1 * BINS;
     total = 0;
@@ -1961,7 +1981,7 @@ module fhlt_tb;
     model.port[1].dv_hist[dv_zero] = 0;
     port_check(1, 16'h1000 + 4 * peak);
 
-    // DR-01 at spacing 1: software writes next to updates of the same bin
+    // DR-01 at spacing 1, software writes between updates
     port_write(1, 16'h004, 32'h2);
     @(negedge clk);
     traffic(0, -1);
@@ -1997,7 +2017,7 @@ module fhlt_tb;
     end
     check_bins(1, 8);
 
-    // DR-01 at spacings 2 and 3: same stream at random offsets
+    // DR-01 at spacings 2 and 3
     port_places[0] = places_random(14, 1);
     link(0, 1, port_places[0], port_tag[0]);
     @(negedge clk);
@@ -2007,7 +2027,7 @@ module fhlt_tb;
     check_bins(1, 8);
     check_stream(1, 1);
 
-    // DR-03: delay variation +1, -1 and 0, and larger ones of both signs
+    // DR-03: delay-variation bins
     tag = 9'h05A;
     offset = 21;
     port_write(2, 16'h010, {23'd0, tag});
@@ -2040,7 +2060,7 @@ module fhlt_tb;
     port_write(2, 16'h014, 32'd0);
     check_bins(2, 8);
 
-    // saturation at 0xFFFFFFFF sets HIST_SATURATED only when an update finds it
+    // saturation
     bin = 4 * BINS + lat_bin(1000, 0);
     port_write(2, 16'h1000 + 4 * bin, 32'hFFFF_FFFE);
     port_write(2, 16'h1800 + 4 * (4 * BINS), 32'hFFFF_FFFF);
@@ -2056,7 +2076,7 @@ module fhlt_tb;
     port_check(2, 16'h1800 + 4 * (4 * BINS));
     port_check(2, 16'h018, "IRQ_STATUS after a saturated update");
     reg_check(16'h0140);
-    // a written bin counts on from its value
+    // written bin counts on
     bin = 5 * BINS + lat_bin(3000, 0);
     port_write(2, 16'h1000 + 4 * bin, 32'd100);
     craft_one(2, csig(offset, 5, 1, 3000, tag));
@@ -2064,7 +2084,7 @@ module fhlt_tb;
     port_check(2, 16'h1000 + 4 * bin);
     check_port(2, 8);
 
-    // SR-3: after a core reset that follows traffic, accesses wait for HIST_READY and every bin reads 0
+    // SR-3: core reset after traffic
     core_reset_pulse(20);
     wait_core_ready();
     port_check(2, 16'h008, "PORT_STATUS while the banks clear");
@@ -2202,7 +2222,7 @@ module fhlt_tb;
     for (int i = 0; i < 8; i++)
       reg_check(16'($urandom_range(16'h200, 16'h7FFF)));
 
-    // port windows: every word below 0x400 of port 0, edges of every range on all ports
+    // port windows
     for (int a = 0; a < 16'h400; a += 4)
       port_check(0, a);
     offsets = '{16'h000, 16'h004, 16'h008, 16'h00C, 16'h010, 16'h014, 16'h018, 16'h01C, 16'h020, 16'h024,
@@ -2215,7 +2235,7 @@ module fhlt_tb;
     for (int i = 0; i < 8; i++)
       port_check($urandom_range(0, 3), 4 * $urandom_range(16'h0C0, 16'h3FF));
 
-    // writes: all ones into every register; reserved bits read 0, read-only ones ignore it
+    // all-ones writes
     offsets = '{16'h000, 16'h004, 16'h008, 16'h100, 16'h104, 16'h108, 16'h10C, 16'h110, 16'h114, 16'h118,
                 16'h11C, 16'h120, 16'h124, 16'h128, 16'h12C, 16'h130, 16'h13C, 16'h140, 16'h144, 16'h148, 16'h1FC};
     foreach (offsets[i]) begin
@@ -2251,7 +2271,7 @@ module fhlt_tb;
       port_write(p, 16'h080 + 4 * 7, 32'h0);
     end
 
-    // strobes other than 0xF are refused with no effect, wherever they go
+    // strobes other than 0xF
     offsets = '{4'h0, 4'h1, 4'h7, 4'hE, 4'h8, 4'hB};
     foreach (offsets[i]) begin
       reg_write(port_addr(1, 16'h00C), 32'h155, 4'(offsets[i]));
@@ -2262,14 +2282,14 @@ module fhlt_tb;
     port_check(1, 16'h00C);
     reg_check(16'h0128);
 
-    // the two low address bits are ignored
+    // low address bits
     port_write(1, 16'h00C + 3, 32'h0AB);
     for (int i = 0; i < 4; i++)
       port_check(1, 16'h00C + i);
     reg_write(16'h0128 + 1, 32'd4000);
     reg_check(16'h0128 + 2);
 
-    // a read and a write on the same edge: the kind not served last goes first
+    // read against write
     for (int i = 0; i < 4; i++) begin
       reg_check(16'h0000);
       axi_pair(port_addr(1, 16'h00C), 32'h100 + i, port_addr(1, 16'h00C), read_first);
@@ -2284,7 +2304,7 @@ module fhlt_tb;
         fail("after a pair served write then read, the read must go first");
     end
 
-    // one upper-half latch per port, loaded by every *_SUM_LO read
+    // sum latch
     tag = 9'h111;
     port_write(2, 16'h010, {23'd0, tag});
     port_write(2, 16'h080, {16'd0, rx_entry(0)});
@@ -2345,7 +2365,7 @@ module fhlt_tb;
     end
     cap_valid_pct = 50;
     wait_cycles(400);
-    // long stretches with valid low hold the data
+    // valid low for long stretches
     cap_hold_cycles = 200;
     wait_cycles(260);
     cap_valid_pct = 100;
@@ -2353,7 +2373,7 @@ module fhlt_tb;
     cap_valid_pct = 3;
     wait_cycles(300);
     cap_valid_pct = 60;
-    // core reset: the valid outputs fall and come back
+    // core reset during traffic
     core_reset_pulse(16);
     wait_core_ready();
     wait_cycles(100);
@@ -2366,7 +2386,14 @@ module fhlt_tb;
     wait_core_ready();
     @(negedge clk);
     for (int p = 0; p < 4; p++)
-      traffic(p, 20, 20, 5, 5);
+      traffic(p, 150, 20, 5, 5);
+    for (int i = 0; i < 16; i++) begin
+      cap_valid_pct = $urandom_range(0, 100);
+      wait_cycles($urandom_range(50, 300));
+      if (i == 4)
+        cap_hold_cycles = 100;
+    end
+    cap_valid_pct = 60;
     wait_traffic_done();
     wait_cycles(50);
     wait_hist_ready();
@@ -2428,7 +2455,7 @@ module fhlt_tb;
           fail($sformatf("%s of %04h hangs after a core reset in cycle %0d", write ? "write" : "read", addr, k));
         while (cyc < core_fall_cycle + 12)
           @(negedge clk);
-        // SR-2: the status register and refused core accesses during the reset
+        // SR-2: status and refused accesses
         reg_check(16'h0004, "CORE_STATUS during core reset");
         reg_check(port_addr(2, 16'h000), "during core reset");
         reg_write(port_addr(2, 16'h00C), 32'h12);
@@ -2446,7 +2473,7 @@ module fhlt_tb;
     else if (!write && resp == OKAY && data !== value)
       fail($sformatf("read cut by the core reset answered OKAY with %08h, expected %08h", data, value));
 
-    // an access in the first cycle after the release
+    // access right after the release
     first_value = 32'($urandom_range(1, 511));
     if (k % 2 == 0)
       axi_read_op(16'h0128, first_data, first_resp, first_ok);
@@ -2479,12 +2506,30 @@ module fhlt_tb;
     for (int p = 0; p < 4; p++)
       traffic(p, -1, 5);
     wait_cycles(600);
+    pps_pulse();
+    irq_check();
     core_reset_pulse(20);
     wait_core_ready();
     irq_check();
     check_reset_values();
 
-    // the time restarts from 0 at the release: A(r + 3 + k) = k * INCR
+    // a pps_in already high when the core reset ends counts as a rising edge
+    core_reset_assert();
+    wait_cycles(12);
+    pps_in = 1'b1;
+    wait_cycles(10);
+    core_reset_release();
+    wait_cycles(30);
+    pps_in = 1'b0;
+    wait_core_ready();
+    model.pps_count = 1;
+    model.irq_pps = 1;
+    pps_read_check(core_release_cycle, core_release_cycle + 12);
+    reg_check(16'h013C, "PPS_COUNT after a core reset with pps_in high");
+    reg_check(16'h0140, "IRQ_STATUS after a core reset with pps_in high");
+    reg_write(16'h0140, 32'h100);
+
+    // time restarts at the release
     port_places[0] = places_tiled(-1);
     write_places(0, 1, port_places[0]);
     port_write(0, 16'h004, 32'h1);
@@ -2493,7 +2538,7 @@ module fhlt_tb;
     wait_traffic_done();
     wait_hist_ready();
 
-    // DR-05, SR-1, SR-2: a reset in each cycle of a read and of a write between the clocks
+    // DR-05, SR-1, SR-2: reset in each cycle of a transfer
     for (int k = 0; k < 26; k++)
       reset_in_access(0, k);
     for (int k = 0; k < 26; k++)
@@ -2528,7 +2573,7 @@ module fhlt_tb;
     cover_traffic(-1);
     wait_cycles(200);
 
-    // SR-1: a write of TOD_INCR cut by the AXI reset lands whole or not at all
+    // SR-1: TOD_INCR write cut by the AXI reset
     for (int k = 0; k < 16; k++) begin
       addr = (k % 4 == 3) ? 16'h0110 : 16'h0114;
       if (addr == 16'h0110) begin
@@ -2555,7 +2600,7 @@ module fhlt_tb;
       else if (write_ok && write_resp == OKAY && data !== value)
         fail($sformatf("write of %04h answered OKAY but reads %08h", addr, data));
       model.write(addr, data);
-      // the stamps then follow the increment that was read back
+      // stamps follow the value read back
       reg_write(16'h0120, 32'h2);
       wait_tod_settled();
       wait_cycles(30);
@@ -2576,6 +2621,15 @@ module fhlt_tb;
       reg_check(16'h0128, "first read after the AXI reset");
     end
 
+    // after a reset the write of a pair goes first
+    for (int i = 0; i < 3; i++) begin
+      bit read_first;
+      axi_reset_pulse(8 + i);
+      axi_pair(16'h0128, 32'd3000 + i, 16'h0128, read_first);
+      if (read_first)
+        fail("first pair after the AXI reset served the read first");
+    end
+
     reg_write(16'h0110, 32'd8);
     reg_write(16'h0114, 32'h2355_5555);
     reg_write(16'h0120, 32'h2);
@@ -2587,7 +2641,7 @@ module fhlt_tb;
     check_all(4);
   endtask
 
-  // Random register contents and traffic value_before a reset
+  // Random register contents and traffic before a reset
   task automatic random_state();
     int perm [4];
     perm = '{0, 1, 2, 3};
@@ -2651,7 +2705,7 @@ module fhlt_tb;
       endcase
       note($sformatf("reset order %0d done", order));
       if (order == 1) begin
-        // AXI reset alone: the core and its traffic carry on
+        // the core carries on
         for (int p = 0; p < 4; p++)
           gen[p].frames_left = 0;
         wait_traffic_done();
@@ -2682,8 +2736,8 @@ module fhlt_tb;
 
   // Each run in its own process
 
-  bit bench_ready;
-  bit run_done;
+  bit bench_ready = 0;
+  bit run_done = 0;
 
   initial begin
     wait (bench_ready);

@@ -2,8 +2,8 @@ LEVEL = fhlt_port
 NUM_CORES ?= 8
 include ../orfs.mk
 
-# Views for fhlt_core, from the placed partition for now
-VIEW_STAGE ?= 3_place
+# Views for fhlt_core, from the partition with its clock tree
+VIEW_STAGE ?= 4_cts
 VIEWS = $(WORK_HOME)/views
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist

@@ -1,4 +1,4 @@
-# Views of the placed partition for fhlt_core: the abstract LEF, or the timing model of one corner
+# Views of the partition for fhlt_core: its abstract LEF, or the timing model of one corner
 #
 # One corner is loaded per session. With several loaded, the fast view takes
 # the slow corner's clock-to-output and hides hold misses at the top.
@@ -11,6 +11,7 @@ read_db $::env(VIEW_ODB)
 # The port driver of the SDC would count into every arc of the model, so it
 # is left out of these sessions.
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
