@@ -32,8 +32,11 @@ Hierarchy
 
 
 ``fhlt_port`` is hardened once and placed four times. Its parameter
-``STREAMS`` (streams per port, 4 to 8) is 8. The port number comes from the
-``port_id`` input, which the top ties to 0 to 3.
+``STREAMS`` (streams per port, 4 to 8) is 4, which brings the partition
+nearest its planned size (22,782 cells at synthesis against 26,973 at 8
+streams, in the run record on partition size). A port therefore keeps 4
+streams with 128 bins each. The port number comes from the ``port_id``
+input, which the top ties to 0 to 3.
 
 Clocks and modes
 ----------------

@@ -6,7 +6,7 @@
 // histograms sit behind the register block, and the capture stream passes
 // through one register stage on its way east.
 module fhlt_port #(
-    parameter int STREAMS = 8
+    parameter int STREAMS = 4
 ) (
     input  logic         clk,
     input  logic         rst_n,

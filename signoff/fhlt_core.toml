@@ -2,5 +2,96 @@
 include = "signoff/fhlt_core.limits.toml"
 design = "design.json"
 
+# aclk comes from the system with its rising edges on every second clk edge
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/fhlt_core/results/ihp-sg13g2/fhlt_core/base/1_2_yosys.v"
+odb = "build/fhlt_core/results/ihp-sg13g2/fhlt_core/base/6_final.odb"
+gds = "build/fhlt_core/results/ihp-sg13g2/fhlt_core/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fhlt_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fhlt_core_shift.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "fhlt_port"
+lef = "build/fhlt_port/views/fhlt_port.lef"
+gds = "build/fhlt_port/results/ihp-sg13g2/fhlt_port/base/6_final.gds"
+lib = { slow = "build/fhlt_port/views/fhlt_port_slow.lib", typical = "build/fhlt_port/views/fhlt_port_typ.lib", fast = "build/fhlt_port/views/fhlt_port_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow"
+
+# Scan ports in both modes, and the functional budgets again for the shift mode
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["p*_txi_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["p*_txo_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["p*_rxi_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["cap_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["cap_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["s_axi_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 7.3]
+output_ns = [0.0, 7.3]
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "in test mode the reset pins drive the domain resets directly, and they are held inactive while a pattern shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "each reset pin is synchronized in its own domain on both edges before any use"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps_in"]
+reason = "1PPS is an outside asynchronous pin"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot"]
+reason = "AXI4-Lite protection attributes are ignored by this slave"

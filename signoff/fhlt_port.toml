@@ -2,5 +2,55 @@
 include = "signoff/fhlt_port.limits.toml"
 design = "designs/fhlt_port.json"
 
+[files]
+synth = "build/fhlt_port/results/ihp-sg13g2/fhlt_port/base/1_2_yosys.v"
+odb = "build/fhlt_port/results/ihp-sg13g2/fhlt_port/base/6_final.odb"
+gds = "build/fhlt_port/results/ihp-sg13g2/fhlt_port/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fhlt_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fhlt_port_shift.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the flow"
+
+# Partition budgets, derived from the top's
+[[timing.port]]
+name = ["txi_*"]
+input_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = ["txo_*"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["rxi_*"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["cap_in_*"]
+input_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["cap_out_*"]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["rst_n", "port_id*", "tod_*", "rb_*", "irq_port", "scan_*", "test_mode"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10

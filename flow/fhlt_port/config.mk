@@ -28,12 +28,12 @@ export HOLD_SLACK_MARGIN = 0.03
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-export ABC_AREA = 1
+export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 8138
 
 # Floorplan
-export DIE_AREA = 0 0 1480 1175.58
-export CORE_AREA = 4.8 3.78 1475.04 1171.80
+export DIE_AREA = 0 0 1480 967.68
+export CORE_AREA = 4.8 3.78 1475.04 963.90
 export MAKE_TRACKS = $(FHLT_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FHLT_SCRIPTS)/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1

@@ -1,0 +1,73 @@
+# Builds, checks and signs off the fronthaul latency tester core
+#
+#   make test       the landing checks (CI)
+#   make signoff    every level from a clean checkout to GDS, then sign-off
+
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+PORT_RESULTS = build/fhlt_port/results/ihp-sg13g2/fhlt_port/base
+CORE_RESULTS = build/fhlt_core/results/ihp-sg13g2/fhlt_core/base
+PORT_THREADS ?= 8
+CORE_THREADS ?= 8
+
+.PHONY: test bench ci-bench ci-mutants ci-flow ci-early ci-floorplan four-state \
+	port-place port-route port-views core-place core-route signoff signoff-port signoff-core own-checks
+
+# Landing checks
+test: ci-bench ci-flow ci-floorplan ci-early four-state
+	@echo "make test: all landing checks passed"
+
+bench ci-bench:
+	signoff run signoff/fhlt_core.toml --only lock,design,bench --out build/signoff/ci_core_bench
+	signoff run signoff/fhlt_port.toml --only lock,design,bench --out build/signoff/ci_port_bench
+
+ci-mutants:
+	signoff run signoff/fhlt_core.toml --only coverage,mutants --out build/signoff/ci_core_mutants
+
+# Partition through global placement, and the top's synthesis
+ci-flow:
+	$(MAKE) -C flow/fhlt_port synth floorplan NUM_CORES=$(PORT_THREADS)
+	$(MAKE) -C flow/fhlt_port orfs-do-3_1_place_gp_skip_io orfs-do-3_2_place_iop orfs-do-3_3_place_gp NUM_CORES=$(PORT_THREADS)
+	openroad -no_init -exit scripts/ci_placed.tcl
+	$(MAKE) -C flow/fhlt_core synth NUM_CORES=$(CORE_THREADS)
+
+ci-floorplan:
+	CHECK_ODB=$(PORT_RESULTS)/3_3_place_gp.odb openroad -no_init -exit scripts/check_floorplan.tcl
+
+ci-early:
+	signoff run signoff/fhlt_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_port_early
+	signoff run signoff/fhlt_core.toml --early $(CORE_RESULTS)/1_2_yosys.v --out build/signoff/ci_core_early
+
+four-state:
+	scripts/four_state.sh $(PORT_RESULTS)/1_2_yosys.v $(CORE_RESULTS)/1_2_yosys.v
+
+# Full build, partition first: its views and GDS feed the top
+port-place:
+	$(MAKE) -C flow/fhlt_port place NUM_CORES=$(PORT_THREADS)
+
+port-route: port-place
+	$(MAKE) -C flow/fhlt_port cts route finish NUM_CORES=$(PORT_THREADS)
+
+port-views: port-route
+	$(MAKE) -C flow/fhlt_port views VIEW_STAGE=6_final NUM_CORES=$(PORT_THREADS)
+
+core-place: port-views
+	$(MAKE) -C flow/fhlt_core place NUM_CORES=$(CORE_THREADS)
+
+core-route: core-place
+	$(MAKE) -C flow/fhlt_core cts route finish NUM_CORES=$(CORE_THREADS)
+
+signoff-port: port-views
+	signoff run signoff/fhlt_port.toml
+
+signoff-core: core-route signoff-port
+	signoff run signoff/fhlt_core.toml
+
+own-checks: core-route
+	scripts/four_state.sh $(PORT_RESULTS)/1_2_yosys.v $(CORE_RESULTS)/1_2_yosys.v
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+signoff: signoff-core own-checks
