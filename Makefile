@@ -27,18 +27,17 @@ bench ci-bench:
 ci-mutants:
 	signoff run signoff/fhlt_core.toml --only coverage,mutants --out build/signoff/ci_core_mutants
 
-# Partition through global placement, and the top's synthesis
+# Partition through detailed placement, and the top's synthesis
 ci-flow:
-	$(MAKE) -C flow/fhlt_port synth floorplan NUM_CORES=$(PORT_THREADS)
-	$(MAKE) -C flow/fhlt_port orfs-do-3_1_place_gp_skip_io orfs-do-3_2_place_iop orfs-do-3_3_place_gp NUM_CORES=$(PORT_THREADS)
+	$(MAKE) -C flow/fhlt_port place NUM_CORES=$(PORT_THREADS)
 	openroad -no_init -exit scripts/ci_placed.tcl
 	$(MAKE) -C flow/fhlt_core synth NUM_CORES=$(CORE_THREADS)
 
 ci-floorplan:
-	CHECK_ODB=$(PORT_RESULTS)/3_3_place_gp.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$(PORT_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 ci-early:
-	signoff run signoff/fhlt_port.toml --early $(PORT_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_port_early
+	signoff run signoff/fhlt_port.toml --early $(PORT_RESULTS)/3_place.odb --out build/signoff/ci_port_early
 	signoff run signoff/fhlt_core.toml --early $(CORE_RESULTS)/1_2_yosys.v --out build/signoff/ci_core_early
 
 four-state:

@@ -119,3 +119,55 @@ Second review
 The fix of SR-1 changes the plan, in which the AXI slave synchronized the
 core reset itself with asynchronous assertion. The clocks are synchronous, so
 the flag needs no synchronizer.
+
+Review of the changes
+---------------------
+
+The change of the reset scheme (SR-1), the choice of 4 streams and the larger
+partition were reviewed in the same way, from the requirements and the
+specification only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 36 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-1
+     - serious
+     - A request presented to the clk side when the core block flag rises, or a toggle handshake that the core reset clears on one side only, is carried out after the release without a new transfer.
+     - None needed in the design: the bridge uses a level handshake, and the slave withdraws an uncaptured request on the edge at which it reads the flag. The specification now states both.
+     - bench ``reset_core`` (a reset in each cycle of a read and of a write, register contents checked afterwards)
+   * - CR-2
+     - minor
+     - A response that reaches the slave on the aclk edge at which the flag is first read: OKAY or SLVERR was not decided.
+     - Decided by aclk edge: a response taken before the edge that first reads the flag completes as answered, later ones with SLVERR; SLVERR reads return 0.
+     - bench ``reset_core``
+   * - CR-3
+     - minor
+     - RVALID and BVALID stay high for up to three aclk edges after ``s_axi_aresetn`` falls, because the AXI reset asserts synchronously; the AXI protocol wants them low during reset.
+     - Open: clear the two valid flip-flops from the pin itself. Listed in the open items.
+     - not yet covered
+   * - CR-4
+     - minor
+     - A 1PPS that is already high at the core reset release is captured as an edge, so the first capture is up to a second off and disturbs rate discipline.
+     - Open: a level that is high at the release is not an edge. Listed in the open items.
+     - not yet covered
+   * - CR-5
+     - minor
+     - A signature sent before a core reset and received after it matches the restarted epoch and gives a wrong latency.
+     - ``RX_EN`` is 0 after reset, and the specification now requires software to set it only once the longest link delay has passed since the release.
+     - specification, section Resets; no bench run
+   * - CR-6
+     - serious
+     - The specification had no floorplan, clocking, power or port budget sections.
+     - Added, with the sizes derived from the measured synthesis.
+     - the floorplan check in CI
+   * - CR-7
+     - minor
+     - The top height of about 2,115 um did not follow from the partition height.
+     - Derived in the specification as 2 x 967.68 + 170 + 2 x 20 = 2,145.36 um, which the top's flow configuration computes the same way.
+     - top floorplan

@@ -651,10 +651,8 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - histogram read or read-and-clear
-     - Ordered by entry into the bank pipeline. The
-   * - against updates of that bin
-     - value includes every update that entered before it and none after; with HIST_RC the cleared value plus the later value equals the updates sent. The exact split during traffic is free.
+   * - histogram read or read-and-clear against updates of that bin
+     - Ordered by entry into the bank pipeline. The value includes every update that entered before it and none after; with HIST_RC the cleared value plus the later value equals the updates sent. The exact split during traffic is free.
    * - histogram write against updates
      - The write sets the value; updates that entered after it count on from it.
    * - statistics read against an update
@@ -663,34 +661,22 @@ Requests that meet
      - The update is applied after the clear.
    * - placement write during traffic
      - Takes effect at the next ``sof`` of its direction; the frame under way is unchanged.
-   * - TX_SEQ write against a signature
-     - The signature built in the same cycle uses
-   * - of that stream
-     - the old number; the next uses the written one.
+   * - TX_SEQ write against a signature of that stream
+     - The signature built in the same cycle uses the old number; the next uses the written one.
    * - TX_TAG write during traffic
      - Not shadowed: the next signature built after the write carries the new tag.
-   * - event against a clearing write of
+   * - event against a clearing write of its IRQ_STATUS bit
      - The event wins and the bit stays set.
-   * - its IRQ_STATUS bit
-     - 
-   * - step or rate write against stamps
-     - Applied at one counter cycle; every stamp and
-   * - in flight
-     - arrival time uses the time of its own pin cycle, so both stay exact. Signatures that cross a step are excluded by epoch.
+   * - step or rate write against stamps in flight
+     - Applied at one counter cycle; every stamp and arrival time uses the time of its own pin cycle, so both stay exact. Signatures that cross a step are excluded by epoch.
    * - step during the guard
      - Held as STEP_PENDING and applied when the guard ends; a second step then is refused.
-   * - read and write on the AXI bus at
+   * - read and write on the AXI bus at once
      - The kind not served last goes first.
-   * - once
-     - 
-   * - core reset during a transfer
-     - See the specification, Resets. A transfer
-   * - between aclk and clk
-     - that had reached the aclk side as a response before the block flag completes as answered; every later one completes with SLVERR.
+   * - core reset during a transfer between aclk and clk
+     - See the specification, Resets. A transfer that had reached the aclk side as a response before the block flag completes as answered; every later one completes with SLVERR.
    * - AXI reset during a transfer
      - The clk side completes a captured request whole and drops the response; an uncaptured one never reaches the core.
-   * - access in the first cycle after a
-     - Core reset: the slave forwards from the
-   * - reset ends
-     - first aclk edge that sees the block flag clear; histogram accesses fail until HIST_READY. AXI reset: the slave accepts from the first aclk edge after the release at which the clk side is idle.
+   * - access in the first cycle after a reset ends
+     - Core reset: the slave forwards from the first aclk edge that sees the block flag clear; histogram accesses fail until HIST_READY. AXI reset: the slave accepts from the first aclk edge after the release at which the clk side is idle.
 

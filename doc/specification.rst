@@ -184,18 +184,12 @@ as a signed 32-bit number (serial-number arithmetic, so the wrap from
    * - 1 <= d <= 1023
      - gap
      - ``SEQ_LOST`` += d; E = N + 1, W = (W << (d + 1)) | 1 (W = 1 once the shift reaches 32)
-   * - -32 <= d <= -1,
+   * - -32 <= d <= -1, bit -d-1 clear
      - late
-     - ``SEQ_LATE`` += 1, ``SEQ_LOST`` -= 1 (never
-   * - bit -d-1 clear
-     - 
-     - below 0); set bit -d-1
-   * - -32 <= d <= -1,
+     - ``SEQ_LATE`` += 1, ``SEQ_LOST`` -= 1 (never below 0); set bit -d-1
+   * - -32 <= d <= -1, bit -d-1 set
      - duplicate
      - ``SEQ_DUP`` += 1; no statistics
-   * - bit -d-1 set
-     - 
-     - 
    * - any other d
      - resync
      - ``SEQ_RESYNC`` += 1; E = N + 1, W = 1
@@ -366,7 +360,11 @@ Core reset alone
 2. From the edge on which the aclk side reads the flag, the slave answers
    every core-domain access itself with SLVERR, and forwards nothing. An
    access already forwarded completes with SLVERR, whatever the core answers
-   later. The aclk-domain registers stay accessible.
+   later, and its request is withdrawn on that same edge. A response that
+   arrives on that edge is dropped too. The request and response handshake
+   is a level handshake, so nothing of it survives into the next transfer.
+   The aclk-domain registers stay accessible, and reads answered by the slave
+   with SLVERR return 0.
 3. Four clk cycles after the flag, the core domain's flip-flops are cleared:
    the time of day, the top registers, and each partition through a
    registered copy of the core reset. TX and pass-through outputs are then
@@ -376,8 +374,14 @@ Core reset alone
    the slave forwards again. The histogram clear runs for 512 cycles.
 
 A write that the core captured before the flag takes effect and is then
-cleared by the reset. Its response is OKAY only if it reached the aclk side
-before the flag.
+cleared by the reset. Its response is OKAY only if the slave took it at an
+aclk edge before the one that first reads the flag.
+
+A core reset restarts the time of day from 0 and the epoch from 0, so a
+signature sent before the reset and received after it would give a wrong
+latency that no check can tell. ``RX_EN`` is 0 after reset, and software must
+set it only once the longest link delay has passed since the release (the
+same time as ``TOD_GUARD``).
 
 AXI4-Lite reset alone
 ~~~~~~~~~~~~~~~~~~~~~
@@ -393,9 +397,12 @@ Minimum lengths
 ~~~~~~~~~~~~~~~
 
 ``rst_n`` must be low for at least 16 clk cycles and ``s_axi_aresetn`` for at
-least 8 aclk cycles, with both clocks running. That covers the synchronizer,
-the delay from block to clear, the registered copies into the partitions and
-one cycle of margin. Both resets may be low together in any order.
+least 8 aclk cycles, with both clocks running. The core reset needs 2 cycles
+of synchronizer, 1 for the flag, 4 from flag to clear and 1 for the copy into
+the partitions, 8 in all, and the AXI reset 2 + 1 + 2 = 5 aclk cycles. The
+minimum lengths double the first and add 3 aclk cycles to the second, so that
+every flip-flop is held in reset for several cycles and a reset pulse that a
+synchronizer samples one cycle late still clears everything. Both resets may be low together in any order.
 
 Scan
 ----
@@ -407,3 +414,183 @@ per clock domain: bit 8 for clk and bit 9 for aclk. Chains are stitched by
 location in the flow. The clock gates' test enable is ``scan_en``, so all
 clocks run in shift. No chain ends on the first stage of a synchronizer. The
 SRAMs are not in the chains.
+
+Floorplan
+---------
+
+The die is a rectangle of 2 x 2 partitions around a cross-shaped spine. The
+bottom row is mirrored north-south (MX), so the port pins of every partition
+face the die edge and every inner edge faces the horizontal arm of the spine.
+
+.. code-block:: text
+
+    north edge:   p0 pins                                  p1 pins
+    +------------------------------------+  +------------------------------------+
+    | u_port0 (R0)   TX / RX datapaths   |  | u_port1 (R0)                       |
+    W cap_in_n ---------------> station -|->|-----------------------> station ---- E cap_out_n
+    |                statistics          | v| statistics                         |
+    | [SRAM lat]    gap     [SRAM dv]    | e| [SRAM lat]    gap     [SRAM dv]    |
+    +------------------------------------+ r+------------------------------------+
+    |  horizontal arm: time of day, register fabric, port links, H-tree on Metal5   |
+    +------------------------------------+ a+------------------------------------+
+    | [SRAM]        gap     [SRAM]       | r| u_port3 (MX)                       |
+    W cap_in_s ---------------> station -|-m|-----------------------> station ---- E cap_out_s
+    | u_port2 (MX)                       |  |                                    |
+    +------------------------------------+  +------------------------------------+
+    south edge:   p2 pins     clk, AXI4-Lite, irq, rst_n, pps_in, scan     p3 pins
+
+Partition
+~~~~~~~~~
+
+The partition is 1,480 x 967.68 um. Its width is set by the two SRAMs side by
+side along the inner edge (2 x 685.49 um) with the 90 um gap between them,
+which carries the 156 inner-edge pins and the clock entry. Its height gives
+54% utilization at the floorplan, counting cells and macros over the core:
+761,956 um2 over a core 1,470.24 um wide needs 960.12 um of rows (254 rows of
+3.78 um), and the core is inset 3.78 um from each edge. The SRAMs are flipped
+(MX) so that their pin edge, the bottom edge of their LEF, faces north toward
+the logic, and they keep 10 um of halo. The histogram pipelines sit on the
+SRAMs' pin edge, and a hook moves each read capture flop onto its ``A_DOUT``
+pin after global placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 5 50
+
+   * - Pins
+     - Edge
+     - Placement
+   * - ``txi``, ``txo``, ``rxi``
+     - north
+     - in the port order, 250 um kept free at each end for the top's pins beside the mirrored row
+   * - ``cap_in``
+     - west
+     - each bit at the height of its ``cap_out`` bit
+   * - ``cap_out``
+     - east
+     - mirrored to ``cap_in``
+   * - inner group
+     - south
+     - in the SRAM gap; ``clk`` on the Metal4 track nearest the centre (x = 740.16 um)
+
+
+Top
+~~~
+
+The top is 2 x 1,480 + 90 + 2 x 20 = 3,090 um wide and 2 x 967.68 + 170 +
+2 x 20 = 2,145.36 um high. The vertical arm between the partition columns is
+90 um wide and carries the clock trunk and the south control group (AXI4-Lite,
+``irq``, ``rst_n``, ``pps_in``, scan), with the AXI4-Lite slave at its south
+end. The horizontal arm is 170 um high and holds the time of day, the register
+fabric and the four port links, each near the centre of its partition's inner
+edge. A ring of standard-cell rows 20 um wide at the die edge holds the port
+buffers. There are no other channels, so no plain channel is wider than the
+limit of 40 um.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Partition signals use Metal1 to Metal5. Top signals use Metal1 to TopMetal1,
+and only in the spine and the ring, because the partitions block every layer
+up to TopMetal1. TopMetal2 carries power only.
+
+Clock tree
+----------
+
+The H-tree starts at the south ``clk`` pin, runs north in the vertical arm on
+TopMetal1 to the spine centre, then west and east along the horizontal arm on
+Metal5, and ends in short stubs to the four partition clock pins at the centre
+of each inner edge. Its buffers are placed by script at fixed points, and the
+tree builder builds only the nets below the taps. Because the tree is
+symmetric, the four tap arrivals are meant to lie within 150 ps of each other
+at both corners.
+
+Each partition builds its own tree from its clock pin with a fanout of at most
+8 (the Liberty limit), and the SRAM clock pins are taken off early so that the
+read path gains time. The top's own registers hang from the spine centre with
+their insertion matched to the mean insertion of the partitions' registers,
+because port budgets count from the mean arrival at the top's registers while
+most port paths start or end in a partition. The ``aclk`` tree is balanced to
+the ``clk`` sinks that it talks to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 8
+
+   * - Limit
+     - Value
+   * - tap arrivals, spread at each corner
+     - 150 ps
+   * - insertion to any register
+     - 4.6 ns
+   * - skew within a partition
+     - 0.5 ns
+   * - skew flat
+     - 0.8 ns
+
+
+Power
+-----
+
+Each partition has Metal1 rails under the rows and TopMetal1 straps (4 um wide
+at a 50 um pitch), and its supply pins are on TopMetal1. Metal5 straps cross
+the SRAM supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!`` on Metal4) in a
+macro grid. The top has TopMetal2 straps 4 um wide and 6 um apart over the
+whole die. No TopMetal2 line is wider than 5 um, so the kit rule TM2.bR never
+applies. The top joins the partitions' TopMetal1 pins from TopMetal2. The
+static IR drop limit of 2.5% per rail is shared as 1.5% inside a partition
+and 1.0% in the top grid, because the drops of the two levels add.
+
+Port budgets
+------------
+
+The top's budgets are the requirements'. They count from the mean clock
+arrival at the registers. The partition's budgets follow from them, with
+0.4 ns for the port buffer in the ring and up to 40 um of channel (0.11 ns
+measured at placement).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 6 14 34
+
+   * - Pins
+     - Edge
+     - Delay (ns)
+     - Derivation
+   * - ``txi_*``
+     - north
+     - input 3.7
+     - top 3.3 + 0.4
+   * - ``rxi_*``
+     - north
+     - input 3.3
+     - top 2.9 + 0.4
+   * - ``txo_*``
+     - north
+     - output 3.3
+     - top 2.9 + 0.4
+   * - ``cap_in_*``
+     - west
+     - input 4.8
+     - top 4.4 + 0.4 at ``u_port0`` and ``u_port2``; from a neighbour's station it arrives by 3.4
+   * - ``cap_out_*``
+     - east
+     - output 4.8
+     - top 4.4 + 0.4 at ``u_port1`` and ``u_port3``
+   * - inner-edge inputs
+     - south
+     - input 3.0
+     - a port link register in the top, clock to output and up to 800 um of spine (0.96 measured)
+   * - inner-edge outputs
+     - south
+     - output 3.0
+     - into a port link register
+
+
+For example, the station-to-station path across the arm takes the neighbour's
+3.09 ns to its ``cap_out`` pin, 0.3 ns of channel and the crossing of the
+partition to its own station, about 6.5 ns of the 7.89 ns that a cycle leaves
+after uncertainty. All minimum delays are 0. In the shift mode the same
+delays hold against the 20 ns clock, and the top's scan pins have 4.0 ns,
+``scan_en`` and ``test_mode`` 1.0 ns because they are static while a pattern
+shifts.

@@ -1,11 +1,11 @@
-# Stops CI when the globally placed partition has an illegal macro or an unconnected supply
+# Stops CI when the placed partition has an illegal macro or an unconnected supply
 #
 #   openroad -no_init -exit scripts/ci_placed.tcl
 #
-# CHECK_ODB names another database than the partition's global placement.
+# CHECK_ODB names another database than the placed partition.
 
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) :
-  "build/fhlt_port/results/ihp-sg13g2/fhlt_port/base/3_3_place_gp.odb"}]
+  "build/fhlt_port/results/ihp-sg13g2/fhlt_port/base/3_place.odb"}]
 read_db $odb_file
 set block [ord::get_db_block]
 set failures 0
