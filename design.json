@@ -81,7 +81,8 @@
   "spec": "doc/specification.rst",
   "model": "model/fhlt_model.sv",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "fhlt_port"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
