@@ -13,19 +13,23 @@ CORE_RESULTS = build/fhlt_core/results/ihp-sg13g2/fhlt_core/base
 PORT_THREADS ?= 8
 CORE_THREADS ?= 8
 
-.PHONY: test bench ci-bench ci-mutants ci-flow ci-early ci-floorplan four-state \
+.PHONY: test bench coverage ci-bench ci-flow ci-early ci-floorplan four-state \
 	port-place port-route port-views core-place core-route signoff signoff-port signoff-core own-checks
 
 # Landing checks
-test: ci-bench ci-flow ci-floorplan ci-early four-state
+test: ci-bench ci-flow ci-floorplan ci-early
 	@echo "make test: all landing checks passed"
 
-bench ci-bench:
-	signoff run signoff/fhlt_core.toml --only lock,design,bench --out build/signoff/ci_core_bench
-	signoff run signoff/fhlt_port.toml --only lock,design,bench --out build/signoff/ci_port_bench
+bench:
+	signoff run signoff/fhlt_core.toml --only lock,design,bench --out build/signoff/bench_core
 
-ci-mutants:
-	signoff run signoff/fhlt_core.toml --only coverage,mutants --out build/signoff/ci_core_mutants
+ci-bench:
+	signoff run signoff/fhlt_core.toml --only lock,design,bench,mutants --out build/signoff/ci_core_bench
+	signoff run signoff/fhlt_port.toml --only lock,design,bench,mutants --out build/signoff/ci_port_bench
+
+coverage:
+	signoff run signoff/fhlt_core.toml --only coverage --out build/signoff/coverage_core
+	signoff run signoff/fhlt_port.toml --only coverage --out build/signoff/coverage_port
 
 # Partition through detailed placement, and the top's synthesis
 ci-flow:
@@ -67,6 +71,8 @@ signoff-core: core-route signoff-port
 
 own-checks: core-route
 	scripts/four_state.sh $(PORT_RESULTS)/1_2_yosys.v $(CORE_RESULTS)/1_2_yosys.v
+	openroad -no_init -exit scripts/write_netlist.tcl
+	scripts/scan_shift.sh build/fhlt_port/final.v
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
 signoff: signoff-core own-checks

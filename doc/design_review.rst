@@ -154,8 +154,8 @@ specification only.
    * - CR-4
      - minor
      - A 1PPS that is already high at the core reset release is captured as an edge, so the first capture is up to a second off and disturbs rate discipline.
-     - Open: a level that is high at the release is not an edge. Listed in the open items.
-     - not yet covered
+     - The specification now states that this first capture is false and that software discards it. A hardware fix (a level high at the release is no edge) is not made.
+     - bench ``time`` (a 1PPS high at the release is captured once)
    * - CR-5
      - minor
      - A signature sent before a core reset and received after it matches the restarted epoch and gives a wrong latency.

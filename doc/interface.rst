@@ -540,7 +540,7 @@ A write to TX_PLACE or RX_PLACE completes with SLVERR and no effect when the
 offset is above 224, when the stream is not below STREAMS, or when the entry
 is enabled and its 16 bytes overlap those of another enabled entry of the same
 table. A write with the enable clear is always accepted and stored as
-written. Stream numbers at or above
+written. RX_PLACE has no stream field, and its bits 6:4 are ignored. Stream numbers at or above
 STREAMS, and offsets of the stream blocks and TX_SEQ beyond them, are not
 mapped.
 

@@ -241,6 +241,9 @@ Values past the last bin count in the last bin. At 64 bins and
 ``HIST_BASE`` = 0, a latency of 1,000 ns (e = 9, next bits 11) lands in bin
 35, and every latency from 2\ :sup:`17` ns counts in bin 63.
 
+At 128 bins and ``HIST_BASE`` = 0, 1,000 ns lands in bin 63, 1,024 ns in bin
+64, and every latency from 2\ :sup:`18` ns counts in bin 127.
+
 The delay variation bin is the sign and the log of the magnitude, with a bin
 for zero: 0 for *D* = 0, ``1 + floor(log2 D)`` (1 to 31) for positive *D* and
 ``32 + floor(log2 -D)`` (32 to 63) for negative *D*. So -1 is bin 32 and +1
@@ -312,7 +315,10 @@ arrival times are exact across steps and rate changes:
 
 
 A ``pps_in`` that is already high when the core reset ends counts as a
-rising edge.
+rising edge, so that first capture is not the time of a 1PPS edge. Software
+discards the first capture after a core reset unless ``pps_in`` was low at the
+release. A pulse counts once if it is high for at least 3 clk cycles and low
+for at least 3 before the next.
 
 The lead of four cycles is what the TX path needs to stamp a word from a
 registered copy of the bus before it reaches the pins. The RX path keeps a

@@ -3,15 +3,21 @@ Fronthaul latency tester core: verification
 
 The top-level testbench ``fhlt_tb`` drives ``fhlt_core`` through its pins only
 and compares everything that comes out with a reference model,
-``fhlt_model_pkg``. We wrote the model from the specification and the
-interface specification alone, without looking at the RTL, so a disagreement
-points either at the design or at a reading of the documents. The bench has
-ten runs, selected with ``+test=NAME``. Each run takes a few thousand to some
-tens of thousands of clk cycles and ends with ``BENCH PASS`` or
-``BENCH FAIL``.
+``fhlt_model_pkg``. The model is written from the specification and the
+interface specification alone, so a disagreement points either at the design
+or at a reading of the documents. The bench has ten runs, selected with
+``+test=NAME``. Each run takes some tens of thousands to a few hundred
+thousand clk cycles and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 How the bench works
 -------------------
+
+At the start of every run the bench reads ``PORT_INFO`` of port 0 and takes
+STREAMS from bits 11:8. A value outside 4 to 8 ends the run with
+``BENCH FAIL``, and the other three ports must report the same value. The
+model then uses that number of streams and 64 bins per stream above 4
+streams, 128 at 4. Nothing in the bench or the model is fixed to one value,
+so the same bench runs on a partition built with any STREAMS from 4 to 8.
 
 Every input changes and every output is judged at the falling edge of clk,
 so nothing races the design's rising edges. ``s_axi_aclk`` rises on every
@@ -74,6 +80,10 @@ and reads next to updates are checked against the same kind of window.
 Runs
 ----
 
+Most runs drive all four ports at once, because a mutant or a fault sits in
+one instance of the partition and a feature checked on one port says nothing
+about the other three.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 66 18
@@ -85,25 +95,31 @@ Runs
      - 15 signatures per frame on every port, looped to the next port with a
        fixed delay, for 120 frames, then 14 at random unaligned offsets for
        60 frames. Stamps, statistics and histograms against the model. Port 0
-       puts every placement on one stream, so one bin takes hits 2 and 3
+       puts every placement on its last stream, so one bin takes hits 2 and 3
        cycles apart. Prints the figures below.
      - DR-01 (spacings 2 and 3)
    * - random
      - Three rounds of random tables, streams, tags, HIST_BASE, loop mapping
        and delays, valid gaps, cut frames, frames without ``sof``. A
        placement write while a frame is under way takes effect at the next
-       ``sof``. STATS_CLEAR during traffic and while idle, the error counters
-       included.
+       ``sof``. STATS_CLEAR during traffic and while idle, with random masks
+       that include bits at or above STREAMS, the error counters included.
      - DR-01
    * - errors
-     - Check order CRC, tag, stream. Stream 7 and a foreign port field are
-       accepted. Sequences 5, 6, 7, 6 (duplicate), 5, 7, 6 (late), a restart
-       from 0 after 100,000, gaps of 1023 and 1024, distances -32 and -33,
-       and the 32-bit wrap sent through the TX path after a TX_SEQ write.
-       Epoch and range exclusions, saturated delay variation, interrupts and
-       ``irq``. Refused placements (overlap by one byte, offsets 225 and 255)
-       have no effect, and disabled entries are stored as written, even
-       beyond the payload.
+     - On every port: frames whose ``sof`` finds RX_EN low are ignored. Check
+       order CRC, tag, stream, with counts that differ between the counters
+       and between the ports. Every stream field from 0 to 7 with a random
+       port field, so streams 4 to 7 count as ID errors at STREAMS = 4.
+       Sequences 5, 6, 7, 6 (duplicate), 5, 7, 6 (late), a restart from 0
+       after 100,000, gaps of 1023 and 1024, distances -32 and -33, and a
+       duplicate and a late arrival at distance -32 on every stream. Epoch
+       and range exclusions, saturated delay variation, interrupts and
+       ``irq``. STATS_CLEAR bits at or above STREAMS change nothing. The
+       32-bit wrap through the TX path after a TX_SEQ write. Refused
+       placements (overlap by one byte, offsets 225 and 255, a TX entry of a
+       stream at or above STREAMS) have no effect, disabled entries are
+       stored as written, even beyond the payload, and the RX table ignores
+       the stream field.
      - DR-10, DR-11
    * - time
      - Three rate trims found from the stamps, steps of +1 us, -3 us and past
@@ -112,24 +128,32 @@ Runs
        one flight with a guard of 600 cycles (one applied, one held, two
        refused), and four unguarded steps that bring the epoch round. A rate
        and a step in one write, TOD_NS, the 1PPS capture A(s + 2) and
-       PPS_COUNT.
+       PPS_COUNT, which a burst of 4,100 short pulses takes through bit 12.
      - DR-06, SR-4
    * - hist
-     - Every bin reads 0 after power-up. Read-and-clear of the peak latency
-       bin and delay-variation bin 0 twelve times at full rate, with the
-       values adding up to the updates sent. Writes of the hot bin between
-       updates (spacing 1), random offsets (spacings 2 and 3), delay
-       variations of +1, -1, 0 and large ones, HIST_BASE, saturation and
-       HIST_SATURATED. After a core reset, accesses fail until HIST_READY,
-       signatures are discarded, and every bin reads 0
-     - DR-01, DR-02, DR-03, SR-3 .
+     - Every bin of port 0 and a sample of the others read 0 after power-up,
+       and words that no update reaches keep what is written. Every port
+       sends one stream to the next with a delay of 140 to 170 cycles, which
+       puts the peak latency bin in the upper half at 128 bins.
+       Read-and-clear of each port's peak bin and of its delay-variation bin
+       0 twelve times at full rate, with the values adding up to the updates
+       sent. Writes of the hot bin between updates (spacing 1), random
+       offsets (spacings 2 and 3). Crafted signatures on every port reach
+       every latency bin once and the clamp above the last, every
+       delay-variation bin (steps of plus and minus 2\ :sup:`k` and both
+       saturations) and seven values of HIST_BASE. Saturation of each bank
+       on its own and HIST_SATURATED, and a written bin that counts on. After
+       a core reset, accesses fail until HIST_READY, signatures are
+       discarded, and every word that held a count reads 0.
+     - DR-01, DR-02, DR-03, SR-3
    * - regs
      - Every word of the AXI and top ranges and of the first kilobyte of port
-       0, the edges of every range of the other ports and of the unmapped
-       space. All-ones writes into every register, strobes other than 0xF,
-       the ignored low address bits, a read and a write on one edge after a
-       read and after a write, the sum latch, and reads and writes during
-       looped traffic.
+       0, so TX_SEQ and the stream blocks of streams at or above STREAMS are
+       walked too, the edges of every range of the other ports and of the
+       unmapped space. All-ones writes into every register and on both sides
+       of the last mapped stream, strobes other than 0xF, the ignored low
+       address bits, a read and a write on one edge after a read and after a
+       write, the sum latch, and reads and writes during looped traffic.
      - DR-09
    * - passthrough
      - Both capture halves with random valid patterns, long stretches with
@@ -137,21 +161,26 @@ Runs
      - DR-04 (latency only)
    * - reset_core
      - Core reset in mid-traffic, then every register at its reset value and
-       stamps from A(r + 3 + k). Core reset in each of 26 cycles of a read of
-       TOD_GUARD and of a write of TX_TAG: the transfer completes with OKAY
-       and correct data or with SLVERR, CORE_STATUS reads 1, a core access is
-       refused and a status read behind it completes, and an access in the
-       first aclk cycle after the release completes. ``irq`` falls during the
-       reset, and a ``pps_in`` that is high when the reset ends counts as an
-       edge.
+       stamps from A(r + 3 + k). Frames without ``sof`` after the reset leave
+       the TX words unchanged, extract nothing and leave both trackers
+       unlocked. Core reset in each of 26 cycles of a read of TOD_GUARD and
+       of a write of TX_TAG: the transfer completes with OKAY and correct
+       data or with SLVERR, CORE_STATUS reads 1, a core access is refused and
+       a status read behind it completes, and an access in the first aclk
+       cycle after the release completes. ``irq`` falls during the reset,
+       and a ``pps_in`` that is high when the reset ends counts as an edge.
      - DR-05, SR-1, SR-2, SR-3
    * - reset_axi
      - AXI reset in each of 16 cycles of a write of TOD_INCR_NS or
        TOD_INCR_FRAC during looped traffic: the register holds the old or the
        new value, never a mix, and the stamps after RATE follow the value
-       read back. The same for reads. All READY and VALID outputs stay 0
-       during the reset, the first transfer after the release completes, and
-       the first read and write pair after it serves the write first.
+       read back. The same for reads. AXI reset in each of 16 cycles of a
+       read-and-clear of a bin, over the four ports in turn: the bin is
+       either cleared or left as it was, and a read answered OKAY returns
+       the old value and has cleared the bin. All READY and VALID outputs
+       stay 0 during the reset, the first transfer after the release
+       completes, and the first read and write pair after it serves the
+       write first.
      - SR-1
    * - reset_both
      - From random register contents, bins and traffic: ``rst_n`` low for
@@ -162,9 +191,11 @@ Runs
 
 DR-04, DR-07, DR-08 and DR-12 concern timing and the floorplan and are not
 bench items. The ``passthrough`` run only shows the 2-cycle pin-to-pin
-latency that DR-04 relies on. With STREAMS = 8 the 3-bit stream field cannot
-name a stream at or above STREAMS, so the ID error of DR-10 is unreachable
-here. The ``errors`` run checks that stream 7 is accepted.
+latency that DR-04 relies on. At STREAMS = 4 the ID errors of DR-10 are
+reached, and the run checks that signatures of streams 4 to 7 count in
+ID_ERRORS and never reach the statistics or bins of streams 0 to 3, which
+their low two bits would address. At STREAMS = 8 the same run checks that
+stream 7 is accepted.
 
 Every run also checks the TX path and the capture stream in every cycle.
 Around a core reset, ``txo_valid`` and ``irq`` must be 0 from 10 cycles after
@@ -214,7 +245,93 @@ Overlap check                              The entry's own old value does not co
 First transfer after a core reset          OKAY with reset values or SLVERR with no effect
 Capture data after a core reset            Not judged until the next valid word
 1PPS capture of a pps_in high at release   Any time from the release cycle to 12 cycles later
+Shortest 1PPS pulse                        Three clk cycles high and three low count as one
+                                           edge each
+Stream of a placement                      Refused only in an enabled TX entry. RX_PLACE has
+                                           no stream field, so its bits 6:4 are ignored
 ========================================== ==================================================
+
+At 128 bins per stream and HIST_BASE = 0, a latency of 1,000 ns lands in bin
+63 and one of 1,024 ns in bin 64, and every latency from 2\ :sup:`18` ns
+counts in bin 127. The model's self-test holds these values.
+
+Results at STREAMS = 4
+----------------------
+
+The sign-off runs are the ones that count. We ran them from the project root
+with ``signoff run CONFIG --only GROUPS``, each into its own folder, on the
+RTL as it stands with STREAMS = 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46
+
+   * - Run
+     - Result
+   * - ``fhlt_core.toml``, design and bench
+     - All ten runs pass. Simulation takes 5.5 s for the ten runs together
+       (``rtl_simulation_s``), the longest is ``hist`` at 1.8 s.
+       signatures_per_frame 15, updates_lost 0, tx_latency_cycles 5,
+       passthrough_cycles 2.
+   * - ``fhlt_core.toml``, coverage and mutants
+     - Lines 98.61 % (1135 of 1151), branches 97.80 % (444 of 454).
+       Mutants 30 of 30 caught (3 proved equivalent, 1 set aside), in
+       control logic 20 of 20 (1 proved equivalent).
+   * - ``fhlt_port.toml``, design, bench, coverage and mutants
+     - All ten runs pass, 6.4 s of simulation. Lines 100 % (779 of 779),
+       branches 99.32 % (291 of 293). Mutants 29 of 30 caught, in control
+       logic 19 of 20.
+   * - Verilator alone, the command below
+     - All ten runs pass, 8.4 s for the ten including start-up.
+
+
+The same bench also passes all ten runs on a copy of the RTL with STREAMS set
+to 8 and to 5, outside the project. On a copy with STREAMS = 3 every run
+stops at the PORT_INFO check with ``BENCH FAIL``.
+
+Code that no run reaches
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50
+
+   * - Code
+     - Why no run reaches it
+   * - ``test_mode ?`` arms in ``port_link``, ``reset_control`` and
+       ``reset_sync``
+     - ``test_mode`` is 1 only in scan shift. The bench runs the functional
+       mode, in which the interface specification fixes it at 0.
+   * - ``reg_fabric``, the timeout arms in ISSUE and WAIT
+     - Every partition answers within 10 cycles, so neither the 64-cycle
+       timeout nor a busy link is ever seen. They guard against a silent
+       partition.
+   * - ``reg_fabric``, the error answer in IDLE
+     - The slave forwards only addresses of the top registers and the port
+       windows, so the fabric never sees another one.
+   * - ``reg_fabric``, ``default`` of the state case
+     - The fourth state code is never assigned.
+   * - ``axi_lite_slave``, IDLE with ``busy`` set
+     - The slave comes back to IDLE at least one clk cycle after the bridge
+       has dropped ``busy``, after a response, after a core block and after
+       an AXI reset of the minimum length. The ``reset_axi`` cuts of
+       histogram reads do not reach it either.
+   * - ``stream_stats``, saturation of SEQ_LOST
+     - It needs 2\ :sup:`32` lost numbers, at least 4.2 million signatures
+       with gaps of 1023, far beyond the length of any run.
+
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Two mutants of the ``fhlt_port`` draw survive, and we found no run that can
+show them. Both take the reset away from a flip-flop that copies its input
+in every cycle (``request`` in ``port_regs``, ``stage3_range_ok`` in
+``rx_stats``). During a core reset the flip-flop keeps clocking in the
+input, which is already 0 or is only read together with a valid bit that is
+reset, so the partition behaves the same from the first cycle after the
+release. Only a start from random contents could differ, and only before
+the first clock edge of the reset.
 
 Running the bench
 -----------------

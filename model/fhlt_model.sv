@@ -3,11 +3,9 @@
 
 package fhlt_model_pkg;
 
-  localparam int STREAMS    = 8;
-  localparam int PLACES     = 15;
-  localparam int BINS       = 64;
-  localparam int MANTISSA   = 2;
-  localparam int HIST_WORDS = 512;
+  localparam int MAX_STREAMS = 8;
+  localparam int PLACES      = 15;
+  localparam int HIST_WORDS  = 512;
 
   localparam logic [39:0] INCR_RESET  = {8'd8, 32'h2355_5555};
   localparam logic [31:0] CORE_ID     = 32'h464C_5401;
@@ -60,18 +58,24 @@ package fhlt_model_pkg;
 
   // Histogram bins
 
-  function automatic int lat_bin(logic [31:0] latency, logic [4:0] base);
+  function automatic int bins_per_stream(int streams);
+    return (streams > 4) ? 64 : 128;
+  endfunction
+
+  function automatic int lat_bin(logic [31:0] latency, logic [4:0] base, int stream_bins);
     logic [31:0] v;
+    int mantissa;
     int lead;
     int bin;
+    mantissa = (stream_bins > 64) ? 3 : 2;
     v = latency >> base;
-    if (v < (32'd1 << (MANTISSA + 1)))
+    if (v < (32'd1 << (mantissa + 1)))
       return int'(v);
     lead = 31;
     while (!v[lead])
       lead--;
-    bin = (lead - MANTISSA + 1) * (1 << MANTISSA) + int'((v >> (lead - MANTISSA)) & ((1 << MANTISSA) - 1));
-    return (bin > BINS - 1) ? BINS - 1 : bin;
+    bin = (lead - mantissa + 1) * (1 << mantissa) + int'((v >> (lead - mantissa)) & ((1 << mantissa) - 1));
+    return (bin > stream_bins - 1) ? stream_bins - 1 : bin;
   endfunction
 
   function automatic int floor_log2(logic [32:0] v);
@@ -457,6 +461,8 @@ package fhlt_model_pkg;
 
   class port_model;
     int          index;
+    int          streams;
+    int          stream_bins;
 
     logic [2:0]  ctrl;
     logic [8:0]  tx_tag;
@@ -469,9 +475,9 @@ package fhlt_model_pkg;
     logic [31:0] id_errors;
     logic [15:0] tx_place [PLACES];
     logic [15:0] rx_place [PLACES];
-    logic [31:0] tx_seq [STREAMS];
+    logic [31:0] tx_seq [MAX_STREAMS];
     logic [31:0] sum_latch;
-    stream_t     stream [STREAMS];
+    stream_t     stream [MAX_STREAMS];
     logic [31:0] lat_hist [HIST_WORDS];
     logic [31:0] dv_hist [HIST_WORDS];
     bit          hist_ready;
@@ -496,7 +502,7 @@ package fhlt_model_pkg;
 
     // counts for the figures
     longint      sigs_sent;
-    longint      sigs_sent_stream [STREAMS];
+    longint      sigs_sent_stream [MAX_STREAMS];
     longint      frames_sent;
     longint      sigs_recorded;
 
@@ -505,18 +511,20 @@ package fhlt_model_pkg;
     longint      cut_lo;
     longint      cut_hi;
     logic [7:0]  cut_mask;
-    stream_t     cut_states [STREAMS][$];
-    int          cut_owner [STREAMS][$];
-    int          cut_addr [STREAMS][$];
-    int          cut_delta [STREAMS][$];
-    logic [5:0]  cut_irq [STREAMS][$];
+    stream_t     cut_states [MAX_STREAMS][$];
+    int          cut_owner [MAX_STREAMS][$];
+    int          cut_addr [MAX_STREAMS][$];
+    int          cut_delta [MAX_STREAMS][$];
+    logic [5:0]  cut_irq [MAX_STREAMS][$];
 
     function new(int port);
       index = port;
+      streams = MAX_STREAMS;
+      stream_bins = bins_per_stream(streams);
       sigs_sent = 0;
       frames_sent = 0;
       sigs_recorded = 0;
-      for (int s = 0; s < STREAMS; s++)
+      for (int s = 0; s < MAX_STREAMS; s++)
         sigs_sent_stream[s] = 0;
       cut_open = 0;
       reset();
@@ -540,7 +548,7 @@ package fhlt_model_pkg;
         rx_shadow[p] = '0;
         rx_collecting[p] = 0;
       end
-      for (int s = 0; s < STREAMS; s++) begin
+      for (int s = 0; s < MAX_STREAMS; s++) begin
         tx_seq[s] = '0;
         stream[s] = stream_reset();
         cut_forget(s);
@@ -717,7 +725,7 @@ package fhlt_model_pkg;
         irq_status[1] = 1'b1;
         return;
       end
-      if (int'(id[11:9]) >= STREAMS) begin
+      if (int'(id[11:9]) >= streams) begin
         o.result = SIG_ID;
         id_errors = add_sat32(id_errors, 32'd1);
         irq_status[2] = 1'b1;
@@ -734,10 +742,10 @@ package fhlt_model_pkg;
       end
       if (o.lat_valid) begin
         sigs_recorded++;
-        hist_hit(0, s * BINS + lat_bin(o.lat, hist_base));
+        hist_hit(0, s * stream_bins + lat_bin(o.lat, hist_base, stream_bins));
       end
       if (o.dv_valid)
-        hist_hit(1, s * BINS + dv_bin(o.dv));
+        hist_hit(1, s * stream_bins + dv_bin(o.dv));
     endfunction
 
     function void rx_drain(tod_model tod);
@@ -759,7 +767,7 @@ package fhlt_model_pkg;
       cut_mask = mask;
       cut_lo   = lo;
       cut_hi   = hi;
-      for (int s = 0; s < STREAMS; s++) begin
+      for (int s = 0; s < streams; s++) begin
         cut_forget(s);
         if (mask[s]) begin
           cut_states[s].push_back(stream_reset());
@@ -796,12 +804,12 @@ package fhlt_model_pkg;
         stream_record(cut_states[s][k], id, n, stamp, arrival, arrival_epoch, o);
         if (o.seq_event) cut_irq[s][k][3] = 1'b1;
         if (o.result == SIG_EPOCH || o.result == SIG_RANGE) cut_irq[s][k][4] = 1'b1;
-        bin_main = s * BINS + lat_bin(main.lat, hist_base);
-        bin_cut  = s * BINS + lat_bin(o.lat, hist_base);
+        bin_main = s * stream_bins + lat_bin(main.lat, hist_base, stream_bins);
+        bin_cut  = s * stream_bins + lat_bin(o.lat, hist_base, stream_bins);
         if (main.lat_valid && !(o.lat_valid && bin_cut == bin_main)) cut_note(s, k, bin_main, -1);
         if (o.lat_valid && !(main.lat_valid && bin_cut == bin_main)) cut_note(s, k, bin_cut, 1);
-        bin_main = (1 << 16) + s * BINS + dv_bin(main.dv);
-        bin_cut  = (1 << 16) + s * BINS + dv_bin(o.dv);
+        bin_main = (1 << 16) + s * stream_bins + dv_bin(main.dv);
+        bin_cut  = (1 << 16) + s * stream_bins + dv_bin(o.dv);
         if (main.dv_valid && !(o.dv_valid && bin_cut == bin_main)) cut_note(s, k, bin_main, -1);
         if (o.dv_valid && !(main.dv_valid && bin_cut == bin_main)) cut_note(s, k, bin_cut, 1);
       end
@@ -842,6 +850,8 @@ package fhlt_model_pkg;
         return 1;
       if (value[15:8] > 8'd224)
         return 0;
+      if (tx && int'(value[6:4]) >= streams)
+        return 0;
       a = int'(value[15:8]);
       for (int q = 0; q < PLACES; q++) begin
         if (q == p)
@@ -860,8 +870,8 @@ package fhlt_model_pkg;
       if (offset < 16'h030) return 1;
       if (offset >= 16'h040 && offset < 16'h040 + 4 * PLACES) return 1;
       if (offset >= 16'h080 && offset < 16'h080 + 4 * PLACES) return 1;
-      if (offset >= 16'h0C0 && offset < 16'h0C0 + 4 * STREAMS) return 1;
-      if (offset >= 16'h100 && offset < 16'h100 + 16'h40 * STREAMS) return 1;
+      if (offset >= 16'h0C0 && offset < 16'h0C0 + 4 * streams) return 1;
+      if (offset >= 16'h100 && offset < 16'h100 + 16'h40 * streams) return 1;
       if (offset >= 16'h1000 && offset < 16'h2000) return 1;
       return 0;
     endfunction
@@ -911,7 +921,7 @@ package fhlt_model_pkg;
         return;
       end
       case (offset)
-        16'h000: value = {20'd0, 4'(STREAMS), 6'd0, index[1:0]};
+        16'h000: value = {20'd0, 4'(streams), 6'd0, index[1:0]};
         16'h004: value = {29'd0, ctrl};
         16'h008: value = {29'd0, rx_locked, tx_locked, hist_ready};
         16'h00C: value = {23'd0, tx_tag};
@@ -952,7 +962,7 @@ package fhlt_model_pkg;
         else dv_hist[i] = data;
         return;
       end
-      if (offset >= 16'h0C0 && offset < 16'h0C0 + 4 * STREAMS) begin
+      if (offset >= 16'h0C0 && offset < 16'h0C0 + 4 * streams) begin
         tx_seq[(offset - 16'h0C0) / 4] = data;
         return;
       end
@@ -972,7 +982,7 @@ package fhlt_model_pkg;
         16'h018: irq_status = irq_status & ~data[5:0];
         16'h01C: irq_enable = data[5:0];
         16'h02C: begin
-          for (int s = 0; s < STREAMS; s++)
+          for (int s = 0; s < streams; s++)
             if (data[s]) begin
               stream[s] = stream_reset();
               cut_forget(s);
@@ -1034,6 +1044,14 @@ package fhlt_model_pkg;
       irq_enable      = '0;
       for (int p = 0; p < 4; p++)
         port[p].reset();
+    endfunction
+
+    // STREAMS of the partition, as PORT_INFO gives it
+    function void configure(int streams);
+      for (int p = 0; p < 4; p++) begin
+        port[p].streams = streams;
+        port[p].stream_bins = bins_per_stream(streams);
+      end
     endfunction
 
     function bit step_pending();
@@ -1174,11 +1192,19 @@ package fhlt_model_pkg;
       crc = crc16_byte(crc, digits[i]);
     ok = (crc == 16'h29B1);
     ok &= (make_id(2'd1, 2'd2, 3'd5, 9'h0A5) == 16'h6AA5);
-    ok &= (lat_bin(32'd1000, 5'd0) == 35);
-    ok &= (lat_bin(32'd131072, 5'd0) == 63);
-    ok &= (lat_bin(32'd131071, 5'd0) == 63);
-    ok &= (lat_bin(32'd7, 5'd0) == 7);
-    ok &= (lat_bin(32'd8, 5'd0) == 8);
+    ok &= (lat_bin(32'd1000, 5'd0, 64) == 35);
+    ok &= (lat_bin(32'd131072, 5'd0, 64) == 63);
+    ok &= (lat_bin(32'd131071, 5'd0, 64) == 63);
+    ok &= (lat_bin(32'd7, 5'd0, 64) == 7);
+    ok &= (lat_bin(32'd8, 5'd0, 64) == 8);
+    ok &= (lat_bin(32'd1000, 5'd0, 128) == 63);
+    ok &= (lat_bin(32'd1024, 5'd0, 128) == 64);
+    ok &= (lat_bin(32'd15, 5'd0, 128) == 15);
+    ok &= (lat_bin(32'd16, 5'd0, 128) == 16);
+    ok &= (lat_bin(32'd262143, 5'd0, 128) == 127);
+    ok &= (lat_bin(32'd262144, 5'd0, 128) == 127);
+    ok &= (lat_bin(32'd131072, 5'd0, 128) == 120);
+    ok &= (lat_bin(32'd8192, 5'd3, 128) == 64);
     ok &= (dv_bin(-32'sd1) == 32);
     ok &= (dv_bin(32'sd1) == 1);
     ok &= (dv_bin(32'sd0) == 0);

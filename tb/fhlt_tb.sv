@@ -161,6 +161,10 @@ module fhlt_tb;
   int        tx_latency_figure = -1;
   int        pass_latency_figure = -1;
 
+  // Streams per port and bins per stream, from PORT_INFO
+  int        streams = MAX_STREAMS;
+  int        stream_bins = 64;
+
   function automatic void fail(string msg);
     $display("ERROR cycle %0d: %s", cyc, msg);
     errors++;
@@ -1029,6 +1033,28 @@ module fhlt_tb;
     wait_core_ready();
   endtask
 
+  // STREAMS is taken from port 0 and must be the same on every port
+  task automatic read_streams();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int found;
+    reg_read(port_addr(0, 16'h000), data, resp);
+    found = int'(data[11:8]);
+    if (resp != OKAY || found < 4 || found > 8) begin
+      fail($sformatf("PORT_INFO of port 0 reads %08h (response %0d): STREAMS %0d is outside 4 to 8", data, resp,
+                     found));
+      $display("BENCH FAIL");
+      $finish;
+      return;
+    end
+    streams = found;
+    stream_bins = bins_per_stream(streams);
+    model.configure(streams);
+    note($sformatf("STREAMS %0d, %0d bins per stream", streams, stream_bins));
+    for (int p = 0; p < 4; p++)
+      port_check(p, 16'h000, "PORT_INFO");
+  endtask
+
   // Pin-to-pin latency of a marked word. The trackers must still be unlocked, or the word
   // would count as a frame word.
   task automatic measure_latency();
@@ -1086,7 +1112,7 @@ module fhlt_tb;
   function automatic places_t places_tiled(int stream);
     places_t pl;
     for (int i = 0; i < PLACES; i++)
-      pl[i] = tx_entry(16 * i, stream < 0 ? $urandom_range(0, STREAMS - 1) : stream);
+      pl[i] = tx_entry(16 * i, stream < 0 ? $urandom_range(0, streams - 1) : stream);
     shuffle_entries(pl);
     return pl;
   endfunction
@@ -1095,7 +1121,7 @@ module fhlt_tb;
   function automatic places_t places_odd(int stream);
     places_t pl;
     for (int i = 0; i < PLACES; i++)
-      pl[i] = (i < 14) ? tx_entry(8 + 16 * i, stream < 0 ? $urandom_range(0, STREAMS - 1) : stream) : 16'h0;
+      pl[i] = (i < 14) ? tx_entry(8 + 16 * i, stream < 0 ? $urandom_range(0, streams - 1) : stream) : 16'h0;
     shuffle_entries(pl);
     return pl;
   endfunction
@@ -1119,7 +1145,7 @@ module fhlt_tb;
     for (int i = 0; i < PLACES; i++) begin
       if (i < n) begin
         offset += spare[i];
-        pl[i] = tx_entry(offset, stream < 0 ? $urandom_range(0, STREAMS - 1) : stream);
+        pl[i] = tx_entry(offset, stream < 0 ? $urandom_range(0, streams - 1) : stream);
         offset += 16;
       end else begin
         pl[i] = 16'h0;
@@ -1284,7 +1310,7 @@ module fhlt_tb;
     logic [15:0] list[$];
     list = '{port_addr(p, 16'h008), port_addr(p, 16'h018), port_addr(p, 16'h020), port_addr(p, 16'h024),
              port_addr(p, 16'h028)};
-    for (int i = 0; i < STREAMS; i++)
+    for (int i = 0; i < streams; i++)
       list.push_back(port_addr(p, 16'h0C0 + 4 * i));
     check_streams(p);
     check_list(list, $sformatf("port %0d", p));
@@ -1412,6 +1438,26 @@ module fhlt_tb;
     wait_cycles(20);
   endtask
 
+  // Pulses of three cycles high and three low; the capture is that of the last
+  task automatic pps_burst(int pulses);
+    tod_t v;
+    logic [1:0] e;
+    longint s;
+    for (int i = 0; i < pulses; i++) begin
+      @(negedge clk);
+      pps_in = 1'b1;
+      s = cyc;
+      wait_cycles(3);
+      pps_in = 1'b0;
+      wait_cycles(2);
+    end
+    model.tod.committed(s + 2, v, e);
+    model.pps_value = v;
+    model.pps_count += pulses;
+    model.irq_pps = 1;
+    wait_cycles(20);
+  endtask
+
   // Common configuration: every port sends to the next one
 
   logic [8:0] port_tag [4];
@@ -1483,8 +1529,8 @@ module fhlt_tb;
   // Streams still in their reset state are sampled, one per call
   task automatic check_streams(int p);
     int idle_pick;
-    idle_pick = $urandom_range(0, STREAMS - 1);
-    for (int s = 0; s < STREAMS; s++)
+    idle_pick = $urandom_range(0, streams - 1);
+    for (int s = 0; s < streams; s++)
       if (model.port[p].cut_states[s].size() > 0)
         check_stream_cut(p, s);
       else if (s == idle_pick || model.port[p].stream[s] != stream_reset())
@@ -1516,8 +1562,8 @@ module fhlt_tb;
 
   function automatic int hottest(int p, bit dv_bank, int s);
     int best;
-    best = s * BINS;
-    for (int i = s * BINS; i < (s + 1) * BINS; i++)
+    best = s * stream_bins;
+    for (int i = s * stream_bins; i < (s + 1) * stream_bins; i++)
       if ((dv_bank ? model.port[p].dv_hist[i] : model.port[p].lat_hist[i]) >
           (dv_bank ? model.port[p].dv_hist[best] : model.port[p].lat_hist[best]))
         best = i;
@@ -1556,7 +1602,7 @@ module fhlt_tb;
     // port 0 on one stream, one bin hit every second cycle
     for (int p = 0; p < 4; p++) begin
       port_tag[p] = 9'($urandom);
-      port_places[p] = places_tiled(p == 0 ? 5 : -1);
+      port_places[p] = places_tiled(p == 0 ? streams - 1 : -1);
       link(p, (p + 1) % 4, port_places[p], port_tag[p]);
       port_write(p, 16'h014, $urandom_range(0, 3));
     end
@@ -1575,7 +1621,7 @@ module fhlt_tb;
     lowest = -1;
     for (int q = 0; q < 4; q++) begin
       total = 0;
-      for (int s = 0; s < STREAMS; s++) begin
+      for (int s = 0; s < streams; s++) begin
         reg_read(port_addr(q, stream_offset(s, 0)), v, resp);
         total += v;
       end
@@ -1602,7 +1648,7 @@ module fhlt_tb;
     total = 0;
     for (int p = 0; p < 4; p++) begin
       sent += model.port[p].sigs_sent;
-      for (int s = 0; s < STREAMS; s++) begin
+      for (int s = 0; s < streams; s++) begin
         reg_read(port_addr(p, stream_offset(s, 0)), v, resp);
         total += v;
       end
@@ -1669,7 +1715,7 @@ module fhlt_tb;
     end
   endtask
 
-  // errors: CRC, tag, ID, sequence cases, exclusions, refused placements
+  // errors: CRC, tag, ID, sequence cases, exclusions, refused placements, on every port at once
   task automatic test_errors();
     logic [8:0] tag;
     int offset;
@@ -1679,67 +1725,122 @@ module fhlt_tb;
     wait_hist_ready();
     tag = 9'h0A5;
     offset = 37;
-    port_write(1, 16'h010, {23'd0, tag});
-    port_write(1, 16'h080, {16'd0, rx_entry(offset)});
-    port_write(1, 16'h01C, 32'h3F);
-    port_write(1, 16'h004, 32'h2);
-    reg_write(16'h0144, 32'h002);
-    rx_mode[1] = RX_CRAFT;
+    for (int p = 0; p < 4; p++) begin
+      port_write(p, 16'h010, {23'd0, tag});
+      port_write(p, 16'h080, {16'd0, rx_entry(offset)});
+      port_write(p, 16'h01C, 32'h3F);
+      rx_mode[p] = RX_CRAFT;
+    end
+    reg_write(16'h0144, 32'h00F);
 
-    // check order CRC, tag, stream
-    craft_one(1, csig(offset, 0, 10, 500, tag));
-    craft_one(1, csig(offset, 0, 11, 500, tag, 0, 1));
-    craft_one(1, csig(offset, 0, 12, 500, tag ^ 9'h001));
-    craft_one(1, csig(offset, 0, 13, 500, tag ^ 9'h100, 0, 1));
-    // stream 7 and a foreign port field
-    craft_one(1, csig(offset, 7, 1, 600, tag));
+    // nothing is extracted from a frame whose sof finds RX_EN low
+    for (int p = 0; p < 4; p++)
+      craft_one(p, csig(offset, 0, 1, 500, tag, 0, p % 2));
     craft_wait();
-    check_port(1, 0);
+    for (int p = 0; p < 4; p++) begin
+      check_port(p, 0);
+      port_write(p, 16'h004, 32'h2);
+    end
+
+    // check order CRC, tag, stream, with counts that differ between the counters and the ports
+    for (int p = 0; p < 4; p++) begin
+      craft_one(p, csig(offset, 0, 10, 500, tag));
+      craft_one(p, csig(offset, 0, 11, 500, tag, 0, 1));
+      craft_one(p, csig(offset, 0, 12, 500, tag ^ 9'h001));
+      craft_one(p, csig(offset, 0, 13, 500, tag ^ 9'h100, 0, 1));
+      craft_one(p, csig(offset, 7, 14, 500, tag, 0, 1));
+      craft_one(p, csig(offset, 6, 15, 500, tag ^ 9'h080));
+      for (int k = 0; k < p; k++)
+        craft_one(p, csig(offset, 1, 16 + k, 500, tag, 0, 1));
+    end
+    craft_wait();
+    for (int p = 0; p < 4; p++)
+      check_port(p, 0);
     reg_check(16'h0140);
     irq_check();
-    port_write(1, 16'h018, 32'h3F);
+    for (int p = 0; p < 4; p++)
+      port_write(p, 16'h018, 32'h3F);
     irq_check();
 
-    // DR-11: 5, 6, 7, 6 ends in a duplicate
-    seqs = '{5, 6, 7, 6};
-    foreach (seqs[i]) craft_one(1, csig(offset, 2, seqs[i], 700 + i, tag));
-    // 5, 7, 6 ends in a late arrival that takes back the loss
-    seqs = '{5, 7, 6};
-    foreach (seqs[i]) craft_one(1, csig(offset, 3, seqs[i], 800 + 3 * i, tag));
-    // a far-end restart
-    seqs = '{100000, 0, 1};
-    foreach (seqs[i]) craft_one(1, csig(offset, 4, seqs[i], 900, tag));
-    // window edges
-    seqs = '{1, 1025, 1024, 1025, 2050, 2018, 1987, 1988};
-    foreach (seqs[i]) craft_one(1, csig(offset, 5, seqs[i], 1000 + i, tag));
+    // DR-10: every stream field, with a random port field
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < MAX_STREAMS; s++)
+        craft_one(p, csig(offset, s, 20 + s, 600 + 7 * s, tag));
     craft_wait();
-    check_streams(1);
-    reg_check(16'h0140);
-    irq_check();
-    port_write(1, 16'h018, 32'h3F);
-
-    // epoch exclusion restarts the delay variation
-    craft_one(1, csig(offset, 6, 1, 2000, tag));
-    craft_one(1, csig(offset, 6, 2, 2001, tag, 1));
-    craft_one(1, csig(offset, 6, 3, 2003, tag));
-    craft_one(1, csig(offset, 6, 4, 2002, tag, 3));
-    craft_one(1, csig(offset, 6, 5, 2002, tag));
-    craft_one(1, csig(offset, 6, 6, 2010, tag));
-    // range exclusions and saturated delay variation
-    craft_one(1, csig(offset, 1, 1, -64'sd5, tag));
-    craft_one(1, csig(offset, 1, 2, 64'h1_0000_0000, tag));
-    craft_one(1, csig(offset, 1, 3, 64'h0_FFFF_FFFF, tag));
-    craft_one(1, csig(offset, 1, 4, 10, tag));
-    craft_one(1, csig(offset, 1, 5, 64'h0_FFFF_FFFF, tag));
-    craft_one(1, csig(offset, 1, 6, 0, tag));
-    craft_wait();
-    check_port(1, 4);
+    for (int p = 0; p < 4; p++) begin
+      check_port(p, 0);
+      port_write(p, 16'h018, 32'h3F);
+      port_write(p, 16'h02C, 32'h0FF);
+    end
     reg_check(16'h0140);
     irq_check();
 
-    // STATS_CLEAR bit 8 clears the error counters only
-    port_write(1, 16'h02C, 32'h100);
-    check_port(1, 0);
+    // DR-11: 5, 6, 7, 6 ends in a duplicate, 5, 7, 6 in a late arrival that takes back the loss
+    for (int p = 0; p < 4; p++) begin
+      seqs = '{5, 6, 7, 6};
+      foreach (seqs[i]) craft_one(p, csig(offset, 1, seqs[i], 700 + i, tag));
+      seqs = '{5, 7, 6};
+      foreach (seqs[i]) craft_one(p, csig(offset, 2, seqs[i], 800 + 3 * i, tag));
+      // a far-end restart
+      seqs = '{100000, 0, 1};
+      foreach (seqs[i]) craft_one(p, csig(offset, 3, seqs[i], 900, tag));
+      // window edges
+      seqs = '{1, 1025, 1024, 1025, 2050, 2018, 1987, 1988};
+      foreach (seqs[i]) craft_one(p, csig(offset, 0, seqs[i], 1000 + i, tag));
+    end
+    craft_wait();
+    for (int p = 0; p < 4; p++) begin
+      check_streams(p);
+      port_check(p, 16'h018);
+    end
+    reg_check(16'h0140);
+    irq_check();
+    for (int p = 0; p < 4; p++) begin
+      port_write(p, 16'h018, 32'h3F);
+      port_write(p, 16'h02C, 32'h0FF);
+    end
+
+    // distance -32 on every stream: 2 is a duplicate after 1, 2, 33 and 3 is late
+    seqs = '{1, 2, 33, 2, 3, 1};
+    for (int p = 0; p < 4; p++)
+      for (int s = 0; s < streams; s++)
+        foreach (seqs[i]) craft_one(p, csig(offset, s, seqs[i], 300 + 10 * s + i, tag));
+    craft_wait();
+    for (int p = 0; p < 4; p++) begin
+      check_streams(p);
+      port_write(p, 16'h018, 32'h3F);
+      port_write(p, 16'h02C, 32'h0FF);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      // epoch exclusion restarts the delay variation
+      craft_one(p, csig(offset, 2, 1, 2000, tag));
+      craft_one(p, csig(offset, 2, 2, 2001, tag, 1));
+      craft_one(p, csig(offset, 2, 3, 2003, tag));
+      craft_one(p, csig(offset, 2, 4, 2002, tag, 3));
+      craft_one(p, csig(offset, 2, 5, 2002, tag));
+      craft_one(p, csig(offset, 2, 6, 2010, tag));
+      // range exclusions and saturated delay variation
+      craft_one(p, csig(offset, 1, 1, -64'sd5, tag));
+      craft_one(p, csig(offset, 1, 2, 64'h1_0000_0000, tag));
+      craft_one(p, csig(offset, 1, 3, 64'h0_FFFF_FFFF, tag));
+      craft_one(p, csig(offset, 1, 4, 10, tag));
+      craft_one(p, csig(offset, 1, 5, 64'h0_FFFF_FFFF, tag));
+      craft_one(p, csig(offset, 1, 6, 0, tag));
+    end
+    craft_wait();
+    for (int p = 0; p < 4; p++)
+      check_port(p, 4);
+    reg_check(16'h0140);
+    irq_check();
+
+    // STATS_CLEAR bit 8 clears the error counters only, and stream bits at or above STREAMS do nothing
+    for (int p = 0; p < 4; p++) begin
+      port_write(p, 16'h02C, 32'h100);
+      check_port(p, 0);
+      port_write(p, 16'h02C, 32'(8'hFF << streams));
+      check_port(p, 0);
+    end
 
     // DR-11: 32-bit wrap through the TX path
     pl = '{default: 16'h0};
@@ -1758,35 +1859,50 @@ module fhlt_tb;
     port_check(2, 16'h0C0 + 4 * 3, "TX_SEQ after the wrap");
 
     // refused placements
-    for (int t = 0; t < 2; t++) begin
-      int base;
-      base = t ? 16'h080 : 16'h040;
-      port_write(0, base + 0, tx_entry(0, 1));
-      port_write(0, base + 4, tx_entry(15, 1));
-      port_write(0, base + 4, tx_entry(16, 1));
-      port_write(0, base + 8, tx_entry(225, 0));
-      port_write(0, base + 8, tx_entry(255, 0));
-      port_write(0, base + 8, tx_entry(224, 0));
-      port_write(0, base + 12, tx_entry(209, 2));
-      port_write(0, base + 12, tx_entry(208, 2));
-      port_write(0, base + 16, tx_entry(200, 3));
-      port_write(0, base + 4, 32'h0);
-      port_write(0, base + 16, tx_entry(20, 4));
-      port_write(0, base + 0, tx_entry(5, 1));
-      port_write(0, base + 0, tx_entry(4, 1));
-      port_write(0, base + 20, tx_entry(193, 5));
-      port_write(0, base + 56, tx_entry(120, 6));
-      port_write(0, base + 52, tx_entry(127, 6));
-      port_write(0, base + 52, tx_entry(136, 6));
-      port_write(0, base + 8, 32'h0);
-      port_write(0, base + 12, {16'hFFFF, 16'h0000});
-      // a disabled entry is stored as written, even beyond the payload
-      port_write(0, base + 24, {16'hFFFF, 8'd250, 8'h70});
-      port_write(0, base + 28, {16'h0, 8'd255, 8'h00});
-      port_write(0, base + 24, {16'h0, 8'd250, 8'h71});
-      port_write(0, base + 32, {16'h0, 8'd1, 8'h00});
-      for (int i = 0; i < PLACES; i++)
-        port_check(0, base + 4 * i, "placement after refusals");
+    pl = '{default: 16'h0};
+    for (int p = 0; p < 4; p++) begin
+      write_places(p, 0, pl);
+      for (int t = 0; t < 2; t++) begin
+        int base;
+        base = t ? 16'h080 : 16'h040;
+        port_write(p, base + 0, tx_entry(0, 1));
+        port_write(p, base + 4, tx_entry(15, 1));
+        port_write(p, base + 4, tx_entry(16, 1));
+        port_write(p, base + 8, tx_entry(225, 0));
+        port_write(p, base + 8, tx_entry(255, 0));
+        port_write(p, base + 8, tx_entry(224, 0));
+        port_write(p, base + 12, tx_entry(209, 2));
+        port_write(p, base + 12, tx_entry(208, 2));
+        port_write(p, base + 16, tx_entry(200, 3));
+        port_write(p, base + 4, 32'h0);
+        port_write(p, base + 16, tx_entry(20, 3));
+        port_write(p, base + 0, tx_entry(5, 1));
+        port_write(p, base + 0, tx_entry(4, 1));
+        port_write(p, base + 20, tx_entry(193, 2));
+        port_write(p, base + 56, tx_entry(120, 0));
+        port_write(p, base + 52, tx_entry(127, 1));
+        port_write(p, base + 52, tx_entry(136, 1));
+        port_write(p, base + 8, 32'h0);
+        port_write(p, base + 12, {16'hFFFF, 16'h0000});
+        // a disabled entry is stored as written, even beyond the payload
+        port_write(p, base + 24, {16'hFFFF, 8'd250, 8'h70});
+        port_write(p, base + 28, {16'h0, 8'd255, 8'h00});
+        port_write(p, base + 24, {16'h0, 8'd250, 8'h71});
+        port_write(p, base + 32, {16'h0, 8'd1, 8'h00});
+        for (int i = 0; i < PLACES; i++)
+          port_check(p, base + 4 * i, "placement after refusals");
+
+        // DR-10: a TX entry of a stream at or above STREAMS is refused; RX entries have no stream
+        write_places(p, t == 0, pl);
+        for (int s = 0; s < MAX_STREAMS; s++)
+          port_write(p, base + 4 * s, tx_entry(16 * s, s));
+        port_write(p, base + 32, {16'h0, 8'd200, 8'h70});
+        port_write(p, base + 32, {16'h0, 8'd200, 8'h71});
+        port_write(p, base + 36, {16'h0, 8'd160, 8'h51});
+        port_write(p, base + 36, {16'h0, 8'd160, 8'h71});
+        for (int i = 0; i < PLACES; i++)
+          port_check(p, base + 4 * i, "placement after stream refusals");
+      end
     end
   endtask
 
@@ -1857,7 +1973,7 @@ module fhlt_tb;
     wait_tod_settled();
     wait_cycles(260);
     for (int q = 0; q < 4; q++)
-      for (int s = 0; s < STREAMS; s++)
+      for (int s = 0; s < streams; s++)
         if (model.port[q].stream[s].lat_count != 0 && model.port[q].stream[s].lat_max > 2000)
           fail($sformatf("bench: port %0d stream %0d recorded a latency of %0d ns across steps", q, s,
                          model.port[q].stream[s].lat_max));
@@ -1872,7 +1988,7 @@ module fhlt_tb;
     end
     wait_cycles(260);
     longest = 0;
-    for (int s = 0; s < STREAMS; s++)
+    for (int s = 0; s < streams; s++)
       if (model.port[0].stream[s].lat_count != 0 && model.port[0].stream[s].lat_max > longest)
         longest = model.port[0].stream[s].lat_max;
     note($sformatf("longest latency on port 0 after four unguarded steps: %0d ns", longest));
@@ -1906,6 +2022,11 @@ module fhlt_tb;
     reg_write(16'h0140, 32'h300);
     reg_check(16'h0140);
 
+    // PPS_COUNT through bit 12
+    pps_burst(4100);
+    for (int a = 16'h130; a <= 16'h140; a += 4)
+      reg_check(16'(a), "1PPS after a burst");
+
     for (int p = 0; p < 4; p++)
       gen[p].frames_left = 0;
     wait_traffic_done();
@@ -1913,22 +2034,59 @@ module fhlt_tb;
     check_all(4);
   endtask
 
-  // hist: forwarding at spacings 1 to 3, read-and-clear, delay-variation bins, saturation, clear after reset
+  // Smallest latency of latency bin b at HIST_BASE 0
+  function automatic longint bin_floor(int b);
+    int mantissa;
+    int e;
+    mantissa = (stream_bins > 64) ? 3 : 2;
+    if (b < (1 << (mantissa + 1)))
+      return b;
+    e = b / (1 << mantissa) + mantissa - 1;
+    return (longint'(1) << e) | (longint'(b % (1 << mantissa)) << (e - mantissa));
+  endfunction
+
+  // Latencies of one stream at the 15 tiled RX offsets. The last frame is filled up with copies
+  // of the last latency, so that no placement collects filler bytes.
+  task automatic craft_series(int q, int stream, logic [31:0] first_seq, longint latencies[$], logic [8:0] tag);
+    craft_sig_t sigs[$];
+    logic [31:0] n;
+    n = first_seq;
+    while (latencies.size() % PLACES != 0)
+      latencies.push_back(latencies[$]);
+    foreach (latencies[i]) begin
+      sigs.push_back(csig(16 * sigs.size(), stream, n, latencies[i], tag));
+      n++;
+      if (sigs.size() == PLACES) begin
+        craft_frame(q, sigs);
+        sigs.delete();
+      end
+    end
+  endtask
+
+  // hist: forwarding at spacings 1 to 3, read-and-clear, every bin, saturation, clear after reset
   task automatic test_hist();
-    int peak;
+    int peak [4];
     int dv_zero;
-    longint total;
-    longint dv_total;
+    longint total [4];
+    longint dv_total [4];
+    longint early [4];
+    longint late [4];
+    int delays [4];
     logic [31:0] v;
     logic [1:0] resp;
     bit ok;
     logic [31:0] written;
-    longint early;
-    longint late;
     logic [8:0] tag;
     int offset;
     int bin;
-    watchdog_cycles = 160000;
+    int dv_word;
+    int lat_spare [$];
+    int dv_spare [$];
+    longint lat [$];
+    int bases [$];
+    logic [15:0] touched [$];
+    places_t pl;
+    watchdog_cycles = 300000;
     wait_hist_ready();
 
     // SR-3: bins after power-up
@@ -1939,179 +2097,293 @@ module fhlt_tb;
     for (int p = 1; p < 4; p++)
       check_bins(p, 24);
 
-    // port 0 to port 1 on one stream
-    port_tag[0] = 9'h1C3;
-    port_places[0] = places_tiled(1);
-    link(0, 1, port_places[0], port_tag[0]);
-    port_write(0, 16'h004, 32'h1);
-    port_write(1, 16'h004, 32'h6);
-    loop_on(0, 1, 30);
+    // words that no update reaches hold what is written
+    for (int i = 0; i < HIST_WORDS; i++) begin
+      if (i / stream_bins >= streams)
+        lat_spare.push_back(i);
+      if (i / stream_bins >= streams || i % stream_bins >= 64)
+        dv_spare.push_back(i);
+    end
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4; k++) begin
+        if (lat_spare.size() > 0)
+          port_write(p, 16'h1000 + 4 * lat_spare[$urandom_range(0, lat_spare.size() - 1)], $urandom);
+        if (dv_spare.size() > 0)
+          port_write(p, 16'h1800 + 4 * dv_spare[$urandom_range(0, dv_spare.size() - 1)], $urandom);
+      end
+
+    // every port sends stream 1 to the next, with delays that reach the upper half of the latency bins
+    delays = '{140, 150, 160, 170};
+    for (int p = 0; p < 4; p++) begin
+      port_tag[p] = 9'h1C3 + 9'(p);
+      port_places[p] = places_tiled(1);
+      link(p, (p + 1) % 4, port_places[p], port_tag[p]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      port_write(p, 16'h004, 32'h7);
+      loop_on(p, (p + 1) % 4, delays[p]);
+    end
     @(negedge clk);
-    traffic(0, -1);
-    wait_cycles(300);
+    for (int p = 0; p < 4; p++)
+      traffic(p, -1);
+    wait_cycles(400);
 
     // DR-02: read-and-clear at full rate
-    peak = hottest(1, 0, 1);
-    dv_zero = 1 * BINS;
-    total = 0;
-    dv_total = 0;
+    dv_zero = 1 * stream_bins;
+    for (int p = 0; p < 4; p++) begin
+      peak[p] = hottest(p, 0, 1);
+      total[p] = 0;
+      dv_total[p] = 0;
+    end
     for (int k = 0; k < 12; k++) begin
-      reg_read(port_addr(1, 16'h1000 + 4 * peak), v, resp);
-      if (resp != OKAY) fail("read-and-clear refused");
-      total += v;
-      reg_read(port_addr(1, 16'h1800 + 4 * dv_zero), v, resp);
-      dv_total += v;
+      for (int p = 0; p < 4; p++) begin
+        reg_read(port_addr(p, 16'h1000 + 4 * peak[p]), v, resp);
+        if (resp != OKAY) fail($sformatf("port %0d: read-and-clear refused", p));
+        total[p] += v;
+        reg_read(port_addr(p, 16'h1800 + 4 * dv_zero), v, resp);
+        dv_total[p] += v;
+      end
       wait_cycles($urandom_range(0, 40));
     end
-    gen[0].frames_left = 0;
+    for (int p = 0; p < 4; p++)
+      gen[p].frames_left = 0;
     wait_traffic_done();
     drain();
-    reg_read(port_addr(1, 16'h1000 + 4 * peak), v, resp);
-    total += v;
-    reg_read(port_addr(1, 16'h1800 + 4 * dv_zero), v, resp);
-    dv_total += v;
-    if (total != model.port[1].lat_hist[peak])
-      fail($sformatf("read-and-clear of LAT_HIST %0d: values add up to %0d, %0d updates sent", peak, total,
-                     model.port[1].lat_hist[peak]));
-    if (dv_total != model.port[1].dv_hist[dv_zero])
-      fail($sformatf("read-and-clear of DV_HIST %0d: values add up to %0d, %0d updates sent", dv_zero, dv_total,
-                     model.port[1].dv_hist[dv_zero]));
-    note($sformatf("read-and-clear: %0d latency and %0d delay-variation updates accounted", total, dv_total));
-    model.port[1].lat_hist[peak] = 0;
-    model.port[1].dv_hist[dv_zero] = 0;
-    port_check(1, 16'h1000 + 4 * peak);
+    for (int p = 0; p < 4; p++) begin
+      reg_read(port_addr(p, 16'h1000 + 4 * peak[p]), v, resp);
+      total[p] += v;
+      reg_read(port_addr(p, 16'h1800 + 4 * dv_zero), v, resp);
+      dv_total[p] += v;
+      if (total[p] != model.port[p].lat_hist[peak[p]])
+        fail($sformatf("port %0d read-and-clear of LAT_HIST %0d: values add up to %0d, %0d updates sent", p, peak[p],
+                       total[p], model.port[p].lat_hist[peak[p]]));
+      if (dv_total[p] != model.port[p].dv_hist[dv_zero])
+        fail($sformatf("port %0d read-and-clear of DV_HIST %0d: values add up to %0d, %0d updates sent", p, dv_zero,
+                       dv_total[p], model.port[p].dv_hist[dv_zero]));
+      note($sformatf("port %0d read-and-clear of bin %0d: %0d latency and %0d delay-variation updates accounted", p,
+                     peak[p], total[p], dv_total[p]));
+      model.port[p].lat_hist[peak[p]] = 0;
+      model.port[p].dv_hist[dv_zero] = 0;
+      port_check(p, 16'h1000 + 4 * peak[p]);
+    end
 
     // DR-01 at spacing 1, software writes between updates
-    port_write(1, 16'h004, 32'h2);
+    for (int p = 0; p < 4; p++)
+      port_write(p, 16'h004, 32'h3);
     @(negedge clk);
-    traffic(0, -1);
-    wait_cycles(150);
+    for (int p = 0; p < 4; p++)
+      traffic(p, -1);
+    wait_cycles(250);
     for (int k = 0; k < 6; k++) begin
-      longint read_early;
-      longint read_late;
-      longint counted;
       written = 32'h0001_0000 * (k + 1);
-      early = model.port[1].lat_hist[peak];
-      wait_cycles(32);
-      axi_write_op(port_addr(1, 16'h1000 + 4 * peak), written, 4'hF, resp, ok);
-      wait_cycles(2);
-      late = model.port[1].lat_hist[peak];
-      if (!ok || resp != OKAY)
-        fail("histogram write during traffic refused");
+      for (int p = 0; p < 4; p++) begin
+        early[p] = model.port[p].lat_hist[peak[p]];
+        wait_cycles(32);
+        axi_write_op(port_addr(p, 16'h1000 + 4 * peak[p]), written + p, 4'hF, resp, ok);
+        wait_cycles(2);
+        late[p] = model.port[p].lat_hist[peak[p]];
+        if (!ok || resp != OKAY)
+          fail($sformatf("port %0d: histogram write during traffic refused", p));
+      end
       wait_cycles($urandom_range(10, 60));
       if (k == 5) begin
-        gen[0].frames_left = 0;
+        for (int p = 0; p < 4; p++)
+          gen[p].frames_left = 0;
         wait_traffic_done();
         drain();
       end
-      read_early = model.port[1].lat_hist[peak];
-      wait_cycles(32);
-      reg_read(port_addr(1, 16'h1000 + 4 * peak), v, resp);
-      read_late = model.port[1].lat_hist[peak];
-      counted = longint'(v) - longint'(written);
-      if (resp != OKAY || counted < read_early - late || counted > read_late - early)
-        fail($sformatf("LAT_HIST %0d written %08h next to updates reads %08h: %0d updates counted after the write, %0d to %0d sent",
-                       peak, written, v, counted, read_early - late, read_late - early));
-      if (k == 5)
-        model.port[1].lat_hist[peak] = v;
+      for (int p = 0; p < 4; p++) begin
+        longint read_early;
+        longint read_late;
+        longint counted;
+        read_early = model.port[p].lat_hist[peak[p]];
+        wait_cycles(32);
+        reg_read(port_addr(p, 16'h1000 + 4 * peak[p]), v, resp);
+        read_late = model.port[p].lat_hist[peak[p]];
+        counted = longint'(v) - longint'(written + p);
+        if (resp != OKAY || counted < read_early - late[p] || counted > read_late - early[p])
+          fail($sformatf("port %0d LAT_HIST %0d written %08h next to updates reads %08h: %0d updates counted after the write, %0d to %0d sent",
+                         p, peak[p], written + p, v, counted, read_early - late[p], read_late - early[p]));
+        if (k == 5)
+          model.port[p].lat_hist[peak[p]] = v;
+      end
     end
-    check_bins(1, 8);
+    for (int p = 0; p < 4; p++)
+      check_bins(p, 8);
 
     // DR-01 at spacings 2 and 3
-    port_places[0] = places_random(14, 1);
-    link(0, 1, port_places[0], port_tag[0]);
+    for (int p = 0; p < 4; p++) begin
+      port_places[p] = places_random(14, 1);
+      link(p, (p + 1) % 4, port_places[p], port_tag[p]);
+    end
     @(negedge clk);
-    traffic(0, 40);
+    for (int p = 0; p < 4; p++)
+      traffic(p, 40);
     wait_traffic_done();
     drain();
-    check_bins(1, 8);
-    check_stream(1, 1);
-
-    // DR-03: delay-variation bins
-    tag = 9'h05A;
-    offset = 21;
-    port_write(2, 16'h010, {23'd0, tag});
-    port_write(2, 16'h080, {16'd0, rx_entry(offset)});
-    port_write(2, 16'h01C, 32'h20);
-    port_write(2, 16'h004, 32'h2);
-    rx_mode[2] = RX_CRAFT;
-    begin
-      longint lat [10];
-      lat = '{1000, 1001, 1000, 1000, 1004, 997, 1000 + (1 << 20), 1000, 65, 64'h8000_0000};
-      for (int i = 0; i < 10; i++)
-        craft_one(2, csig(offset, 0, i, lat[i], tag));
+    for (int p = 0; p < 4; p++) begin
+      check_bins(p, 8);
+      check_stream(p, 1);
     end
+
+    // crafted signatures from here on, 15 to a frame
+    tag = 9'h05A;
+    for (int i = 0; i < PLACES; i++)
+      pl[i] = rx_entry(16 * i);
+    for (int p = 0; p < 4; p++) begin
+      port_write(p, 16'h004, 32'h2);
+      port_write(p, 16'h010, {23'd0, tag});
+      port_write(p, 16'h01C, 32'h20);
+      port_write(p, 16'h02C, 32'h0FF);
+      write_places(p, 0, pl);
+      rx_mode[p] = RX_CRAFT;
+    end
+
+    // every latency bin once, then the clamp
+    lat.delete();
+    for (int b = 0; b < stream_bins; b++)
+      lat.push_back(bin_floor(b));
+    lat.push_back((longint'(1) << $clog2(bin_floor(stream_bins - 1) + 1)) - 1);
+    lat.push_back(longint'(1) << $clog2(bin_floor(stream_bins - 1) + 1));
+    lat.push_back(64'h8000_0000);
+    lat.push_back(64'hFFFF_FFFF);
+    for (int p = 0; p < 4; p++)
+      craft_series(p, 2, 1, lat, tag);
     craft_wait();
-    check_stream(2, 0);
-    check_bins(2, 8);
+    for (int p = 0; p < 4; p++) begin
+      check_stream(p, 2);
+      check_bins(p, 0);
+    end
+
+    // DR-03: every delay-variation bin, from steps of +-2^k and both saturations
+    lat = '{1000, 1001, 1000, 1000, 1004, 997, 1000 + (1 << 20), 1000, 65, 64'h8000_0000};
+    for (int k = 0; k < 31; k++) begin
+      lat.push_back(64'h8000_0000 + (longint'(1) << k));
+      lat.push_back(64'h8000_0000);
+    end
+    for (int k = 0; k < 31; k++) begin
+      lat.push_back(64'h8000_0000 - (longint'(1) << k));
+      lat.push_back(64'h8000_0000);
+    end
+    lat.push_back(64'hFFFF_FFFF);
+    lat.push_back(0);
+    lat.push_back(64'hFFFF_FFFF);
+    for (int p = 0; p < 4; p++)
+      craft_series(p, 3, 1, lat, tag);
+    craft_wait();
+    for (int p = 0; p < 4; p++) begin
+      check_stream(p, 3);
+      check_bins(p, 0);
+    end
 
     // HIST_BASE shifts the latency before binning
-    port_write(2, 16'h014, 32'd3);
-    begin
-      int lat [6];
-      lat = '{7, 8, 64, 1000, 1 << 19, 1 << 20};
-      for (int i = 0; i < 6; i++)
-        craft_one(2, csig(offset, 3, i, lat[i], tag));
+    bases = '{3, 1, 2, 4, 8, 16, 31};
+    foreach (bases[b]) begin
+      longint shifted;
+      for (int p = 0; p < 4; p++) begin
+        port_write(p, 16'h014, bases[b]);
+        lat = '{7, 8, 64, 1000, 1 << 19, 1 << 20, 64'hFFFF_FFFF};
+        for (int i = 0; i < 8; i++) begin
+          shifted = bin_floor($urandom_range(0, stream_bins - 1)) << bases[b];
+          lat.push_back(shifted < (longint'(1) << 32) ? shifted : longint'($urandom));
+        end
+        craft_series(p, 0, 100 * b, lat, tag);
+      end
+      craft_wait();
+    end
+    for (int p = 0; p < 4; p++) begin
+      port_write(p, 16'h014, 32'd0);
+      check_bins(p, 8);
+    end
+
+    // saturation of each bank on its own, one signature a frame
+    offset = 21;
+    pl = '{default: 16'h0};
+    pl[4] = rx_entry(offset);
+    bin = 1 * stream_bins + lat_bin(1000, 0, stream_bins);
+    dv_word = 1 * stream_bins + dv_bin(1000);
+    for (int p = 0; p < 4; p++) begin
+      write_places(p, 0, pl);
+      port_write(p, 16'h02C, 32'h0FF);
+      port_write(p, 16'h1000 + 4 * bin, 32'hFFFF_FFFE);
+      port_write(p, 16'h018, 32'h3F);
+      craft_one(p, csig(offset, 1, 1, 1000, tag));
     end
     craft_wait();
-    port_write(2, 16'h014, 32'd31);
-    craft_one(2, csig(offset, 3, 6, 64'hFFFF_FFFF, tag));
+    for (int p = 0; p < 4; p++) begin
+      port_check(p, 16'h1000 + 4 * bin);
+      port_check(p, 16'h018, "IRQ_STATUS after reaching saturation");
+      craft_one(p, csig(offset, 1, 2, 1000, tag));
+    end
     craft_wait();
-    port_write(2, 16'h014, 32'd0);
-    check_bins(2, 8);
-
-    // saturation
-    bin = 4 * BINS + lat_bin(1000, 0);
-    port_write(2, 16'h1000 + 4 * bin, 32'hFFFF_FFFE);
-    port_write(2, 16'h1800 + 4 * (4 * BINS), 32'hFFFF_FFFF);
-    port_write(2, 16'h018, 32'h3F);
-    craft_one(2, csig(offset, 4, 1, 1000, tag));
+    for (int p = 0; p < 4; p++) begin
+      port_check(p, 16'h1000 + 4 * bin);
+      port_check(p, 16'h018, "IRQ_STATUS after a saturated latency update");
+      port_write(p, 16'h018, 32'h3F);
+      port_write(p, 16'h1800 + 4 * dv_word, 32'hFFFF_FFFF);
+      craft_one(p, csig(offset, 1, 3, 2000, tag));
+    end
     craft_wait();
-    port_check(2, 16'h1000 + 4 * bin);
-    port_check(2, 16'h018, "IRQ_STATUS after reaching saturation");
-    craft_one(2, csig(offset, 4, 2, 1000, tag));
-    craft_one(2, csig(offset, 4, 3, 1000, tag));
-    craft_wait();
-    port_check(2, 16'h1000 + 4 * bin);
-    port_check(2, 16'h1800 + 4 * (4 * BINS));
-    port_check(2, 16'h018, "IRQ_STATUS after a saturated update");
+    for (int p = 0; p < 4; p++) begin
+      port_check(p, 16'h1800 + 4 * dv_word);
+      port_check(p, 16'h018, "IRQ_STATUS after a saturated delay-variation update");
+    end
     reg_check(16'h0140);
-    // written bin counts on
-    bin = 5 * BINS + lat_bin(3000, 0);
-    port_write(2, 16'h1000 + 4 * bin, 32'd100);
-    craft_one(2, csig(offset, 5, 1, 3000, tag));
-    craft_wait();
-    port_check(2, 16'h1000 + 4 * bin);
-    check_port(2, 8);
 
-    // SR-3: core reset after traffic
+    // written bin counts on
+    bin = 2 * stream_bins + lat_bin(3000, 0, stream_bins);
+    for (int p = 0; p < 4; p++) begin
+      port_write(p, 16'h1000 + 4 * bin, 32'd100 + p);
+      craft_one(p, csig(offset, 2, 1, 3000, tag));
+    end
+    craft_wait();
+    for (int p = 0; p < 4; p++) begin
+      port_check(p, 16'h1000 + 4 * bin);
+      check_port(p, 8);
+    end
+
+    // SR-3: core reset after traffic, and every word that held a count reads 0 afterwards
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < HIST_WORDS; i++) begin
+        if (model.port[p].lat_hist[i] != 0)
+          touched.push_back(port_addr(p, 16'h1000 + 4 * i));
+        if (model.port[p].dv_hist[i] != 0)
+          touched.push_back(port_addr(p, 16'h1800 + 4 * i));
+      end
     core_reset_pulse(20);
     wait_core_ready();
-    port_check(2, 16'h008, "PORT_STATUS while the banks clear");
-    port_check(1, 16'h1000 + 4 * peak, "LAT_HIST while the banks clear");
-    port_write(1, 16'h1000 + 4 * peak, 32'd55);
-    port_write(2, 16'h1800 + 4 * 5, 32'd55);
-    port_write(2, 16'h010, {23'd0, tag});
-    port_write(2, 16'h080, {16'd0, rx_entry(offset)});
-    port_write(2, 16'h004, 32'h2);
-    rx_mode[2] = RX_CRAFT;
-    for (int i = 0; i < 4; i++)
-      craft_one(2, csig(offset, 0, i, 1000, tag));
+    for (int p = 0; p < 4; p++) begin
+      port_write(p, 16'h010, {23'd0, tag});
+      port_write(p, 16'h080, {16'd0, rx_entry(offset)});
+      port_write(p, 16'h004, 32'h2);
+      rx_mode[p] = RX_CRAFT;
+      for (int i = 0; i < 2; i++)
+        craft_one(p, csig(offset, 0, i, 1000, tag));
+      if (craft_next[p] > core_release_cycle + 480)
+        fail("bench: discarded signatures arrive too late");
+    end
+    for (int p = 0; p < 4; p++) begin
+      port_check(p, 16'h008, "PORT_STATUS while the banks clear");
+      if (p % 2 == 0)
+        port_check(p, 16'h1000 + 4 * peak[p], "LAT_HIST while the banks clear");
+      else
+        port_write(p, 16'h1800 + 4 * 5, 32'd55);
+    end
+    if (cyc > core_release_cycle + 500)
+      fail("bench: histogram accesses during the clear came too late");
     craft_wait();
-    if (cyc > core_release_cycle + 480)
-      fail("bench: discarded signatures arrived too late");
-    port_check(2, 16'h008, "PORT_STATUS while the banks clear");
     wait_hist_ready();
-    port_check(1, 16'h1000 + 4 * peak, "LAT_HIST after the reset");
-    port_check(1, 16'h1800 + 4 * dv_zero, "DV_HIST after the reset");
-    port_check(2, 16'h1800 + 4 * 5, "DV_HIST after the reset");
-    for (int p = 0; p < 4; p++)
+    check_list(touched, "histogram after the reset");
+    for (int p = 0; p < 4; p++) begin
+      port_check(p, 16'h1800 + 4 * 5, "DV_HIST after the reset");
       check_bins(p, 24);
-    check_stream(2, 0);
-    for (int i = 0; i < 3; i++)
-      craft_one(2, csig(offset, 0, 10 + i, 1000 + i, tag));
+      check_stream(p, 0);
+      for (int i = 0; i < 3; i++)
+        craft_one(p, csig(offset, 0, 10 + i, 1000 + i, tag));
+    end
     craft_wait();
-    check_port(2, 8);
+    for (int p = 0; p < 4; p++)
+      check_port(p, 8);
   endtask
 
   // A read and a write offered on the same edge; returns 1 when the read was served first
@@ -2251,18 +2523,18 @@ module fhlt_tb;
     rw_check(16'h0144, 32'h0);
     for (int p = 0; p < 4; p++) begin
       offsets = '{16'h000, 16'h004, 16'h008, 16'h00C, 16'h010, 16'h014, 16'h018, 16'h01C, 16'h020, 16'h024,
-                  16'h028, 16'h030, 16'h040, 16'h07C, 16'h080, 16'h0C0, 16'h0DC, 16'h0E0, 16'h100, 16'h10C,
-                  16'h13C, 16'h2FC, 16'h300, 16'h1000, 16'h1FFC};
+                  16'h028, 16'h030, 16'h040, 16'h07C, 16'h080, 16'h0C0, 16'h0CC, 16'h0D0, 16'h0DC, 16'h0E0,
+                  16'h100, 16'h10C, 16'h13C, 16'h1FC, 16'h200, 16'h2FC, 16'h300, 16'h1000, 16'h1FFC};
       foreach (offsets[i]) begin
         port_write(p, offsets[i], 32'hFFFF_FFFF);
         port_check(p, offsets[i]);
       end
       port_write(p, 16'h040 + 4 * 14, 32'hFFFF_E0F1);
       port_write(p, 16'h080 + 4 * 7, 32'hFFFF_E0FF);
-      port_write(p, 16'h0C0 + 4 * 7, $urandom);
+      port_write(p, 16'h0C0 + 4 * (streams - 1), $urandom);
       port_write(p, 16'h1000 + 4 * 77, $urandom);
       port_write(p, 16'h1800 + 4 * 300, $urandom);
-      offsets = '{16'h040 + 4 * 14, 16'h080 + 4 * 7, 16'h0C0 + 4 * 7, 16'h1000 + 4 * 77, 16'h1800 + 4 * 300};
+      offsets = '{16'h040 + 4 * 14, 16'h080 + 4 * 7, 16'h0C0 + 4 * (streams - 1), 16'h1000 + 4 * 77, 16'h1800 + 4 * 300};
       foreach (offsets[i])
         port_check(p, offsets[i]);
       port_write(p, 16'h004, 32'h0);
@@ -2316,7 +2588,7 @@ module fhlt_tb;
     craft_one(2, csig(0, 1, 2, 10, tag));
     craft_wait();
     port_check(2, stream_offset(0, 3), "LAT_SUM_LO");
-    port_check(2, stream_offset(5, 9), "latch through DV_SUM_HI of another stream");
+    port_check(2, stream_offset(streams - 1, 9), "latch through DV_SUM_HI of another stream");
     port_check(2, stream_offset(1, 8), "DV_SUM_LO");
     port_check(2, stream_offset(0, 4), "latch through LAT_SUM_HI");
     port_check(2, stream_offset(1, 4), "latch through LAT_SUM_HI of another stream");
@@ -2415,9 +2687,9 @@ module fhlt_tb;
         port_check(p, 16'h040 + 4 * i, "after core reset");
         port_check(p, 16'h080 + 4 * i, "after core reset");
       end
-      for (int s = 0; s < STREAMS; s++)
+      for (int s = 0; s < MAX_STREAMS; s++)
         port_check(p, 16'h0C0 + 4 * s, "after core reset");
-      check_stream(p, $urandom_range(0, STREAMS - 1));
+      check_stream(p, $urandom_range(0, streams - 1));
     end
   endtask
 
@@ -2512,6 +2784,21 @@ module fhlt_tb;
     wait_core_ready();
     irq_check();
     check_reset_values();
+
+    // nothing is inserted or extracted before the first sof
+    wait_hist_ready();
+    for (int p = 0; p < 4; p++)
+      port_places[p] = places_tiled(-1);
+    ring_setup(25, 40, 55, 70, 0);
+    @(negedge clk);
+    for (int p = 0; p < 4; p++) begin
+      traffic(p, 4, 0, 0, 100);
+      gen[p].need_sof = 0;
+    end
+    wait_traffic_done();
+    drain();
+    for (int p = 0; p < 4; p++)
+      check_port(p, 0);
 
     // a pps_in already high when the core reset ends counts as a rising edge
     core_reset_assert();
@@ -2619,6 +2906,37 @@ module fhlt_tb;
       if (ok && resp == OKAY && data !== 32'd1000 + k)
         fail($sformatf("read cut by the AXI reset answered OKAY with %08h", data));
       reg_check(16'h0128, "first read after the AXI reset");
+    end
+
+    // a read-and-clear of a bin cut by the AXI reset is carried out whole or not at all
+    for (int k = 0; k < 16; k++) begin
+      int p;
+      int word;
+      logic [31:0] kept;
+      logic [1:0] cut_resp;
+      bit cut_ok;
+      p = k % 4;
+      word = stream_bins - 1;
+      value = 32'h5A00_0000 + k;
+      port_write(p, 16'h1000 + 4 * word, value);
+      port_write(p, 16'h004, 32'h7);
+      fork
+        axi_read_op(port_addr(p, 16'h1000 + 4 * word), data, cut_resp, cut_ok);
+        begin
+          repeat (k) drive_point();
+          axi_reset_pulse(8);
+        end
+      join
+      port_write(p, 16'h004, 32'h3);
+      axi_read_op(port_addr(p, 16'h1000 + 4 * word), kept, resp, ok);
+      if (!ok || resp != OKAY)
+        fail($sformatf("port %0d: read of LAT_HIST %0d after the AXI reset: response %0d", p, word, resp));
+      else if (kept !== value && kept !== 32'd0)
+        fail($sformatf("port %0d: read-and-clear of LAT_HIST %0d cut by the AXI reset in cycle %0d left %08h", p, word,
+                       k, kept));
+      else if (cut_ok && cut_resp == OKAY && (data !== value || kept !== 32'd0))
+        fail($sformatf("port %0d: read-and-clear cut by the AXI reset answered %08h and left %08h", p, data, kept));
+      model.port[p].lat_hist[word] = kept;
     end
 
     // after a reset the write of a pair goes first
@@ -2849,6 +3167,7 @@ module fhlt_tb;
     if (!model_self_test())
       fail("model self-test");
     power_on();
+    read_streams();
     measure_latency();
     bench_ready = 1;
     wait (run_done);

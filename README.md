@@ -69,10 +69,10 @@ The test command, which CI runs (`.ci/run`):
 
     make test
 
-It runs the lock, design and bench checks of both levels, the partition flow
+It runs the lock, design, bench and mutant checks of both levels, the partition flow
 through detailed placement with the gate on macros and supplies, the
-floorplan and scan check, the early sign-off of both levels and the four-state
-gate-level run. `make signoff` rebuilds every level from a clean checkout to
+floorplan and scan check and the early sign-off of both levels. The four-state
+and scan shift runs are part of `make signoff`, which rebuilds every level from a clean checkout to
 GDS and runs `signoff` on each level and the project's own checks. It takes
 hours and is not part of CI. `build/` holds every result; it may be a link to a
 cache folder.
