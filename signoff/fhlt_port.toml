@@ -54,3 +54,8 @@ output_ns = [0.0, 3.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top bypasses the partition's registered reset in test mode, so the partition itself has no use for the pin; it stays so that the partition's pins follow the plan"
