@@ -18,7 +18,7 @@ CORE_THREADS ?= 8
 
 # Landing checks
 test: ci-bench ci-flow ci-floorplan ci-early
-	@echo "make test: all landing checks passed"
+	@echo "landing checks: 4 passed, 0 failed"
 
 bench:
 	signoff run signoff/fhlt_core.toml --only lock,design,bench --out build/signoff/bench_core
@@ -35,7 +35,7 @@ coverage:
 ci-flow:
 	$(MAKE) -C flow/fhlt_port place NUM_CORES=$(PORT_THREADS)
 	openroad -no_init -exit scripts/ci_placed.tcl
-	$(MAKE) -C flow/fhlt_core synth NUM_CORES=$(CORE_THREADS)
+	$(MAKE) -C flow/fhlt_core netlist NUM_CORES=$(CORE_THREADS)
 
 ci-floorplan:
 	CHECK_ODB=$(PORT_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_floorplan.tcl

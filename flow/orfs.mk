@@ -27,3 +27,8 @@ picture:
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(ROOT)/flow/scripts/layout_picture.py \
 	  -rd boxes=$(WORK_HOME)/$(PICTURE_STAGE).boxes -rd png_file=$(WORK_HOME)/$(PICTURE_STAGE).png \
 	  -rd width=$(PICTURE_WIDTH) -rd height=$(PICTURE_HEIGHT)
+
+# Synthesized netlist alone, for a level whose floorplan waits for other views
+.PHONY: netlist
+netlist:
+	$(ORFS) $(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/base/1_2_yosys.v
