@@ -34,7 +34,10 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8138
 
 # Floorplan: a 2x2 array of partitions around a horizontal spine and a vertical arm
-export FHLT_RING = 20
+# The ring holds a port buffer and an antenna diode for each partition pin
+# that faces the die edge. At 20 um it had two rows above the north partitions,
+# and global routing overflowed there.
+export FHLT_RING = 40
 export FHLT_SPINE = 170
 export FHLT_ARM = 90
 PORT_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' $(FHLT_ROOT)/flow/fhlt_port/config.mk))
@@ -64,11 +67,31 @@ export FHLT_SCAN_CHAINS = clk:8 s_axi_aclk:9
 export FHLT_ASYNC_PORTS = rst_n pps_in s_axi_aresetn
 
 # Clock tree
+# The H-tree goes in by script, and the tree builder works below it.
+export PRE_CTS_TCL = $(FHLT_SCRIPTS)/htree.tcl
+export FHLT_HTREE_BUFFER = sg13g2_buf_16
+export FHLT_HTREE_STEP = 300
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FHLT_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(FHLT_SCRIPTS)/core_post_cts.tcl
+export FHLT_BALANCE_BUFFER = sg13g2_buf_2
+# Partition database that the views were written from, for the clock balance
+FHLT_PORT_STAGE ?= 6_final
+FHLT_PORT_RESULTS = $(FHLT_ROOT)/build/fhlt_port/results/ihp-sg13g2/fhlt_port/base
+export FHLT_PORT_ODB = $(FHLT_PORT_RESULTS)/$(FHLT_PORT_STAGE).odb
+export FHLT_PORT_SPEF = $(if $(filter 6_final,$(FHLT_PORT_STAGE)),$(FHLT_PORT_RESULTS)/6_final.spef)
+export FHLT_PORT_SDC = $(FHLT_ROOT)/constraints/fhlt_port_flow.sdc
+export FHLT_PORT_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(FHLT_SCRIPTS)/core_antennas.tcl
+export FHLT_DIODE = sg13g2_antennanp
+export PRE_DETAIL_ROUTE_TCL = $(FHLT_SCRIPTS)/core_second_repair.tcl
+
+# Finishing
+# Plain fill only, since decap cells break M1.b on this kit
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ADDITIONAL_GDS = $(FHLT_PORT_RESULTS)/6_final.gds

@@ -2,8 +2,9 @@ LEVEL = fhlt_port
 NUM_CORES ?= 8
 include ../orfs.mk
 
-# Views for fhlt_core, from the partition with its clock tree
-VIEW_STAGE ?= 4_cts
+# Views for fhlt_core, from the routed partition with the flow's extracted SPEF,
+# or from its clock tree for an early start of the top (VIEW_STAGE=4_cts)
+VIEW_STAGE ?= 6_final
 VIEWS = $(WORK_HOME)/views
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -13,6 +14,7 @@ typ_LIBS = $(KIT_LIB)_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
 VIEW_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	VIEW_ODB=$(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/base/$(VIEW_STAGE).odb \
 	VIEW_SDC=$(ROOT)/constraints/fhlt_port_flow.sdc \
+	VIEW_SPEF=$(if $(filter 6_final,$(VIEW_STAGE)),$(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/base/6_final.spef) \
 	openroad -no_init -threads $(NUM_CORES) -exit $(ROOT)/flow/scripts/write_views.tcl
 
 .PHONY: views

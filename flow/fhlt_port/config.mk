@@ -21,9 +21,10 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export FHLT_SRAM = $(SRAM)
 
-# Both corners in every stage
+# Both corners in every stage, each with its own wire RC
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.03
+export LAYER_PARASITICS_FILE = $(FHLT_SCRIPTS)/port_rc.tcl
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -61,9 +62,14 @@ export FHLT_SCAN_CHAINS = clk:0,1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FHLT_SCRIPTS)/post_cts.tcl
+export PRE_CTS_TCL = $(FHLT_SCRIPTS)/port_pre_cts.tcl
+export POST_CTS_TCL = $(FHLT_SCRIPTS)/port_post_cts.tcl
+export FHLT_SRAM_CLOCK_BUFFER = sg13g2_buf_16
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FHLT_SCRIPTS)/port_pre_grt.tcl
+export FHLT_PORT_BUFFER = sg13g2_buf_2
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

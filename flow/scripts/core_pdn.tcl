@@ -36,7 +36,9 @@ foreach centre [list $west [expr {$arm - 25}] [expr {$arm + 25}] $east] {
   add_pdn_stripe -grid core -layer TopMetal1 -width 2.0 -spacing 2.0 -pitch 100.0 \
     -offset [expr {$centre - 3.0 - $core_low}] -number_of_straps 1
 }
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 6.0 -pitch 40.0 -offset 10.0
+# At an offset of 10 um, the die of 2,145 um height left the channel above the
+# north row with a lone VDD strap, which pdngen could not repair (PDN-0179).
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 6.0 -pitch 40.0 -offset 14.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

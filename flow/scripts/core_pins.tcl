@@ -42,11 +42,14 @@ set_io_pin_constraint -mirrored_pins $pairs
 
 # Clock, reset, 1PPS, AXI4-Lite, interrupt and scan, south, around the arm
 # The clock pin sits on the centre line of the arm, at the root of the H-tree.
+# The other pins keep within 40 um of the arm, which carries their nets north.
+# Spread under the partitions, they needed more horizontal tracks than the ring
+# below them had at 20 um.
 lassign [dict get $plan p2] inst west_x y orient width height
 lassign [dict get $plan p3] inst east_x
-set west [expr {$west_x + $port_high + 10}]
-set east [expr {$east_x + $port_low - 10}]
 set centre [expr {($west_x + $width + $east_x) / 2}]
+set west [expr {$west_x + $width - 40}]
+set east [expr {$east_x + 40}]
 set track [expr {round($centre / 0.48) * 0.48}]
 place_pin -pin_name clk -layer Metal4 -location [list $track 0] -pin_size {0.2 0.6} -force_to_die_boundary
 set_io_pin_constraint -region bottom:$west-$east \

@@ -18,7 +18,8 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master isFiller]} continue
-  set path [split [$inst getName] /]
+  # An escaped slash is part of a name (clock tree cells), not a level
+  set path [split [string map {\\/ \x01} [$inst getName]] /]
   set module [expr {[llength $path] > 1 ? [join [lrange $path 0 [expr {min(1, [llength $path] - 2)}]] /] : "top"}]
   box_line $out cell:$module [$inst getBBox]
 }

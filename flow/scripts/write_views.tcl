@@ -8,18 +8,26 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_ODB)
 
+# Parasitics ahead of the SDC, whose port budgets follow the clock arrivals
+# A routed partition brings its extracted SPEF (VIEW_SPEF); an earlier stage
+# is estimated from placement.
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
 # The port driver of the SDC would count into every arc of the model, so it
 # is left out of these sessions.
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
 if {$::env(VIEW_KIND) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
 } else {
+  report_parasitic_annotation
   write_timing_model -library_name fhlt_port_$::env(VIEW_KIND) -cell_name fhlt_port $::env(VIEW_OUT)
 }

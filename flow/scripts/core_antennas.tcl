@@ -1,0 +1,52 @@
+# Antenna diodes at the partition edges, ahead of global routing
+
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $::env(FHLT_DIODE)]
+set dbu [$block getDbUnitsPerMicron]
+set added 0
+
+proc diode_add {block master name net x y} {
+  # A diode on the net, placed near (x, y) in dbu for legalization to settle
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+# The partitions' abstract LEF has no antenna values, so check_antennas can't
+# see a top wire that ends on a gate inside a partition, or one that a
+# partition drives. A diode goes beside each partition input and beside each
+# top gate that a partition output drives.
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne $::env(FHLT_PORT)} continue
+  set outline [$partition getBBox]
+  foreach pin [$partition getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set box [$pin getBBox]
+    if {[$pin isInputSignal]} {
+      # Just outside the partition edge that the pin is on
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set gap [expr {6 * $dbu}]
+      if {$y - [$outline yMin] < $gap} { set y [expr {[$outline yMin] - $gap}] }
+      if {[$outline yMax] - $y < $gap} { set y [expr {[$outline yMax] + $gap}] }
+      if {$x - [$outline xMin] < $gap} { set x [expr {[$outline xMin] - $gap}] }
+      if {[$outline xMax] - $x < $gap} { set x [expr {[$outline xMax] + $gap}] }
+      diode_add $block $diode partition_diode_$added $net $x $y
+      incr added
+    } elseif {[$pin isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        set cell [[$load getInst] getBBox]
+        diode_add $block $diode partition_diode_$added $net [$cell xMax] [$cell yMin]
+        incr added
+      }
+    }
+  }
+}
+puts "Partition antenna diodes: $added"
+
+global_connect
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,21 @@
+# Wire RC for the partition's estimates, one set per corner
+
+# The platform's figures are nominal, while sign-off extracts the slow corner
+# with 12% more capacitance and the fast one with 12% less (the spread of the
+# kit's max and min rule sets). With nominal estimates the routed partition
+# met setup by 0.31 ns in the flow and missed by 0.024 ns at sign-off.
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set layers {
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {layer resistance capacitance} $layers {
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+  }
+  set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+  set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+}

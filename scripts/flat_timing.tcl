@@ -1,0 +1,160 @@
+# Flat timing of fhlt_core with each partition's own netlist and parasitics
+
+set root [pwd]
+set partition fhlt_port
+set instances {u_port0 u_port1 u_port2 u_port3}
+
+# Corners and modes
+# Each corner has its own session: with several loaded, a latency or a
+# reference pin can mix them.
+set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
+set corners [dict create \
+  slow [list slow_1p08V_125C $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] \
+  fast [list fast_1p32V_m40C $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib]]
+set modes {func shift}
+
+# Inputs
+# By default each level's final netlist and the SPEF of its last signoff run.
+# FLAT_NETLIST_<level> and FLAT_PARASITICS_<level> (a folder with one SPEF a
+# corner, named as signoff names them) point elsewhere, and FLAT_TOP=fhlt_port
+# times the partition alone.
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+proc netlist {level} {
+  return [setting FLAT_NETLIST_$level "$::root/build/$level/results/ihp-sg13g2/$level/base/6_final.v"]
+}
+
+proc spef {level corner} {
+  set folder [setting FLAT_PARASITICS_$level "$::root/build/signoff/$level/parasitics"]
+  return [file join $folder [lindex [dict get $::corners $corner] 0].spef]
+}
+
+set top [setting FLAT_TOP fhlt_core]
+if {$top ni [list fhlt_core $partition]} {
+  puts "FAIL: FLAT_TOP is fhlt_core or $partition, not $top"
+  exit 1
+}
+set levels [expr {$top eq $partition ? [list $partition] : [list fhlt_core $partition]}]
+set out [setting FLAT_OUT "$root/build/flat_timing/$top"]
+
+proc fail {message} {
+  puts "FAIL: $message"
+  exit 1
+}
+
+# One mode at one corner
+proc session {mode corner} {
+  global top partition instances levels
+
+  # A SPEF extracted before the netlist was written belongs to another layout
+  foreach level $levels {
+    foreach file [list [netlist $level] [spef $level $corner]] {
+      if {![file readable $file]} { fail "missing $file" }
+    }
+    if {[file mtime [spef $level $corner]] < [file mtime [netlist $level]]} {
+      fail "[spef $level $corner] is older than [netlist $level]"
+    }
+  }
+  foreach lib [lrange [dict get $::corners $corner] 1 end] {
+    read_liberty $lib
+  }
+  foreach level $levels {
+    read_verilog [netlist $level]
+  }
+  link_design $top
+
+  # Parasitics
+  # The SPEF's divider may be another character, but the names read from
+  # Verilog match it only under the network's own divider.
+  foreach level $levels {
+    set file [spef $level $corner]
+    if {$level eq $partition && $top ne $partition} {
+      foreach inst $instances {
+        read_spef -path $inst $file
+      }
+    } else {
+      read_spef $file
+    }
+  }
+  report_parasitic_annotation
+
+  set ::clock_tree_built 1
+  read_sdc $::root/constraints/${top}_$mode.sdc
+  set_propagated_clock [all_clocks]
+  foreach name [array names ::clock_arrival::chosen] {
+    puts "Port budgets count from [lindex [split $name ,] 1]"
+  }
+
+  # Slack
+  set outputs [expr {$top eq $partition ? {cap_out_* txo_*} : {cap_out_* p*_txo_*}}]
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    set tns 0.0
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+      set tns [expr {$tns + [get_property $path slack]}]
+    }
+    if {$worst eq ""} { fail "$mode $corner: no constrained $check path" }
+    puts [format "RESULT %s %s %s all %.3f %.3f" $mode $corner $check $worst $tns]
+    foreach pattern $outputs {
+      set paths [find_timing_paths -path_delay $side -to [get_ports $pattern] -group_path_count 1]
+      if {![llength $paths]} { fail "$mode $corner: no $check path to $pattern" }
+      puts [format "RESULT %s %s %s %s %.3f -" $mode $corner $check $pattern [get_property [lindex $paths 0] slack]]
+    }
+    report_checks -path_delay $side -group_path_count 1 -fields {slew cap} -digits 3
+    foreach pattern $outputs {
+      report_checks -path_delay $side -to [get_ports $pattern] -group_path_count 1 -digits 3
+    }
+  }
+}
+
+if {[info exists ::env(FLAT_MODE)]} {
+  session $::env(FLAT_MODE) $::env(FLAT_CORNER)
+  exit 0
+}
+
+# Every mode and corner, one session each, side by side
+# Run from the project's root as sta -no_init -exit scripts/flat_timing.tcl.
+# Any negative slack or failed session makes the exit status 1.
+file mkdir $out
+set jobs {}
+foreach mode $modes {
+  foreach corner [dict keys $corners] {
+    set log $out/${mode}_$corner.log
+    set ::env(FLAT_MODE) $mode
+    set ::env(FLAT_CORNER) $corner
+    lappend jobs $mode $corner $log [open "| sta -no_init -exit [info script] > $log 2>@1" w]
+  }
+}
+unset ::env(FLAT_MODE) ::env(FLAT_CORNER)
+
+set failed 0
+puts [format "%-6s %-5s %-6s %-12s %9s %9s" mode corner check paths worst_ns tns_ns]
+foreach {mode corner log channel} $jobs {
+  if {[catch {close $channel} message]} {
+    incr failed
+    set reason "no message"
+    catch {set reason [exec grep -m1 -h {^FAIL\|Error} $log]}
+    puts "$mode $corner: session failed ($reason), see $log"
+    continue
+  }
+  set lines [lsearch -all -inline [split [read [set file [open $log]]] \n] "RESULT *"]
+  close $file
+  foreach line $lines {
+    lassign $line - mode corner check paths worst tns
+    puts [format "%-6s %-5s %-6s %-12s %9.3f %9s" $mode $corner $check $paths $worst $tns]
+    if {$worst < 0} { incr failed }
+  }
+}
+if {$failed} {
+  puts "FAIL: $failed negative slacks or failed sessions"
+  exit 1
+}
+puts "PASS"
