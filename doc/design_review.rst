@@ -169,5 +169,5 @@ specification only.
    * - CR-7
      - minor
      - The top height of about 2,115 um did not follow from the partition height.
-     - Derived in the specification as 2 x 967.68 + 170 + 2 x 20 = 2,145.36 um, which the top's flow configuration computes the same way.
+     - Derived in the specification from the partition height, the spine and the ring. With the ring widened to 40 um for routing it is 2 x 967.68 + 170 + 2 x 40 = 2,185.36 um, which the top's flow configuration computes the same way.
      - top floorplan

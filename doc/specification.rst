@@ -483,14 +483,16 @@ pin after global placement.
 Top
 ~~~
 
-The top is 2 x 1,480 + 90 + 2 x 20 = 3,090 um wide and 2 x 967.68 + 170 +
-2 x 20 = 2,145.36 um high. The vertical arm between the partition columns is
+The top is 2 x 1,480 + 90 + 2 x 40 = 3,130 um wide and 2 x 967.68 + 170 +
+2 x 40 = 2,185.36 um high. The vertical arm between the partition columns is
 90 um wide and carries the clock trunk and the south control group (AXI4-Lite,
 ``irq``, ``rst_n``, ``pps_in``, scan), with the AXI4-Lite slave at its south
 end. The horizontal arm is 170 um high and holds the time of day, the register
 fabric and the four port links, each near the centre of its partition's inner
-edge. A ring of standard-cell rows 20 um wide at the die edge holds the port
-buffers. There are no other channels, so no plain channel is wider than the
+edge. A ring of standard-cell rows 40 um wide at the die edge holds the port
+buffers and the antenna diodes of the partition pins. With 20 um, the two rows
+above a north partition gave 600 um of row for about 665 um of buffers and
+diodes, and global routing overflowed there (run record on the ring width). There are no other channels, so no plain channel is wider than the
 limit of 40 um.
 
 Routing layers

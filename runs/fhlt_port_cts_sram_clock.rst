@@ -2,7 +2,7 @@ fhlt_port: SRAM clock on its own early branch
 =============================================
 
 Runs ``port-cts-1`` and ``port-cts-2``, both from the placement of run
-``port-place-s4`` (STREAMS = 4, ABC_AREA = 0, die 1,480 x 967.68 um).
+``streams4`` (STREAMS = 4, ABC_AREA = 0, die 1,480 x 967.68 um).
 
 Cause
 -----
@@ -75,7 +75,8 @@ Figures are from a separate session on the saved ``4_cts.odb`` with
 placement parasitics, both corners loaded. The flow's own ``4_cts_final.rpt``
 shows the slack from before the repair in ``POST_CTS_TCL``.
 
-Note that the partition's timing views now carry the early branch in
-``min_clock_tree_path`` (0.29 ns slow, 0.20 ns fast), while the registers
-are at ``max_clock_tree_path`` (1.92 to 2.01 ns slow, 1.04 to 1.07 ns fast).
-The top must balance its own registers against the second figure.
+Note that the partition's timing views carry the early branch in
+``min_clock_tree_path`` while the registers set ``max_clock_tree_path``. In
+the views written from this tree these were 0.29 and 1.92 to 2.01 ns at the
+slow corner, and 0.20 and 1.04 to 1.07 ns at the fast one. The top must
+balance its own registers against the second figure.

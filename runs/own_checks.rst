@@ -50,6 +50,19 @@ scratch folders and are not kept.
      - a GDS with a 6 um TopMetal2 line 4 um from a 2 um line over 100 um:
        ``FAIL 1 places under 5.0 um beside a wide line over 50.0 um``, exit
        1. The same pair over 40 um, and at 5 um over 100 um, pass
+   * - ``scripts/hold_buffers.tcl``
+     - routed partition of run port-route-3: ``Hold share: 0.38% (limit
+       8.00%)``, 153 hold cells of 2,498 um2, ``PASS``
+     - the same database with ``HOLD_LIMIT_PCT=0``: ``FAIL: hold cells take
+       0.38% of the standard-cell area, over 0.00%``, exit 1
+   * - ``scripts/flat_timing.tcl``
+     - partition alone (``FLAT_TOP=fhlt_port``), run port-route-3 with the
+       SPEF of its sign-off run: worst setup +0.275 ns (func, slow), worst
+       hold +0.030 ns (fast), ``PASS``
+     - run port-route-2, whose setup missed by 0.024 ns: ``func slow setup
+       all -0.024 -0.031`` and ``FAIL: 1 negative slacks or failed
+       sessions``, exit 1; a SPEF older than its netlist and a missing
+       netlist each stop every session with exit 1
 
 The four-state and scan shift runs take about 6 minutes each, most of it in
 Icarus's compilation of the netlist.

@@ -98,3 +98,77 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 191,530
+   * - fhlt_port port-cts-1 (SRAMs on the tree builder's macro tree)
+     - clock tree
+     - +0.111
+     - 0
+     - +0.030
+     - not run
+     - not run
+     - 660,267
+   * - fhlt_port port-cts-2 (SRAMs on an early branch)
+     - clock tree
+     - +0.137
+     - 0
+     - +0.020
+     - not run
+     - not run
+     - 657,346
+   * - fhlt_port port-cts-3 (clock fanout split)
+     - clock tree
+     - +0.137
+     - 0
+     - +0.020
+     - not run
+     - not run
+     - 657,392
+   * - fhlt_port port-grt-1 (layer adjustment 0.3)
+     - global route
+     - +0.015
+     - 0
+     - +0.027
+     - 0
+     - not run
+     - 660,184
+   * - fhlt_port port-grt-2 (adjustment 0.65, 0.5, 0.15)
+     - global route, stopped by overflow
+     - not reached
+     - not reached
+     - not reached
+     - 4
+     - not run
+     - not recorded
+   * - fhlt_port port-route-1 (clock port net with its double-spacing rule)
+     - detailed route, stopped in iteration 17
+     - +0.015
+     - 0
+     - +0.027
+     - 0
+     - 2
+     - 660,184
+   * - fhlt_port port-route-2 (nominal RC)
+     - GDS
+     - +0.308 (sign-off -0.024)
+     - 0 (sign-off -0.031)
+     - +0.031
+     - 0
+     - 0
+     - 660,320
+   * - fhlt_port port-route-3 (RC for each corner, scan port buffers)
+     - GDS
+     - +0.361 (sign-off +0.275)
+     - 0
+     - +0.034 (sign-off +0.030)
+     - 0
+     - 0
+     - 660,394
+
+From the clock tree on, the figures come from a session of our own on the
+stage's database with both corners loaded, with placement or global-route
+parasitics, or the flow's nominal extraction once routed, because the
+flow's report of the tree stage shows the slack from before the repair in
+``POST_CTS_TCL``. Sign-off figures are in parentheses. Area includes the
+antenna diodes and leaves out the fill cells. Each run is described in its
+own record: ``fhlt_port_cts_sram_clock.rst``, ``fhlt_port_cts_fanout.rst``,
+``fhlt_port_grt_layers.rst``, ``fhlt_port_route_clock_pin.rst`` and
+``fhlt_port_route.rst``.

@@ -21,9 +21,10 @@ export ADDITIONAL_TYP_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export FHLT_PORT = fhlt_port
 
-# Both corners in every stage
+# Both corners in every stage, each with the partition's wire RC for it
 export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.03
+export LAYER_PARASITICS_FILE = $(FHLT_SCRIPTS)/port_rc.tcl
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -63,6 +64,9 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FHLT_SCRIPTS)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FHLT_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
+# The rst_n port buffer ended 7% over its 0.3 pF limit after extraction, with
+# repair working on the estimate.
+export CAP_MARGIN = 20
 export FHLT_SCAN_CHAINS = clk:8 s_axi_aclk:9
 export FHLT_ASYNC_PORTS = rst_n pps_in s_axi_aresetn
 

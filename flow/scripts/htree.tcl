@@ -30,6 +30,8 @@ proc htree_place {block master name x y} {
 
 proc htree_drive {inst net} {
   # Connects a trunk buffer's output to a new net of that name, and returns the net.
+  # Net names must differ from instance names: SPEF writes a net's inner nodes
+  # as NET:N, which the reader takes for a pin of an instance of that name.
   set out [odb::dbNet_create [$inst getBlock] $net]
   $out setSigType CLOCK
   [$inst findITerm X] connect $out
@@ -91,25 +93,25 @@ set driver [htree_place $block $buffer htree_root $arm_x $root_y]
 set arm_length [expr {$spine_y - $root_y}]
 set steps [expr {int(ceil($arm_length / $::env(FHLT_HTREE_STEP)))}]
 for {set step 1} {$step < $steps} {incr step} {
-  set net [htree_drive $driver htree_arm$step]
+  set net [htree_drive $driver clk_arm$step]
   set driver [htree_place $block $buffer htree_arm$step $arm_x [expr {$root_y + $arm_length * $step / $steps}]]
   [$driver findITerm A] connect $net
 }
-set net [htree_drive $driver htree_arm$steps]
+set net [htree_drive $driver clk_arm$steps]
 set centre [htree_place $block $buffer htree_centre $arm_x $spine_y]
 [$centre findITerm A] connect $net
 
 # Spine, west and east to the taps, with a buffer halfway
 # Each tap buffer drives the clock pins of the partitions above and below it.
-set spine [htree_drive $centre htree_spine]
+set spine [htree_drive $centre clk_spine]
 foreach side {west east} {
   set half [expr {($arm_x + $tap_x($side)) / 2}]
   set middle [htree_place $block $buffer htree_${side}_middle $half $spine_y]
   [$middle findITerm A] connect $spine
-  set net [htree_drive $middle htree_${side}_middle]
+  set net [htree_drive $middle clk_${side}_half]
   set tap [htree_place $block $buffer htree_${side}_tap $tap_x($side) $spine_y]
   [$tap findITerm A] connect $net
-  set stub [htree_drive $tap htree_${side}_tap]
+  set stub [htree_drive $tap clk_${side}_stub]
   foreach sink [dict get $taps $side] { [lindex $sink 0] connect $stub }
 }
 
@@ -129,7 +131,9 @@ puts "H-tree: [expr {$steps + 6}] buffers, [llength $registers] top registers on
 # Estimates take Metal5 for clock wires, because the platform's clock wire put
 # the taps 0.2 ns later than global routing did.
 set_routing_layers -clock Metal5-TopMetal1
-set_wire_rc -clock -layer Metal5
+foreach corner $::env(CORNERS) {
+  set_wire_rc -corner $corner -clock -layer Metal5
+}
 
 # Tree builder below the taps
 # CTS_ARGS replaces all of the flow's tree options, so the cluster size and

@@ -2,8 +2,8 @@
 
 # The platform's figures are nominal, while sign-off extracts the slow corner
 # with 12% more capacitance and the fast one with 12% less (the spread of the
-# kit's max and min rule sets). With nominal estimates the routed partition
-# met setup by 0.31 ns in the flow and missed by 0.024 ns at sign-off.
+# kit's max and min rule sets). Repair against nominal figures left long,
+# weakly driven paths short of setup at sign-off.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set layers {

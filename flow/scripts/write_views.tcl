@@ -10,10 +10,23 @@ read_db $::env(VIEW_ODB)
 
 # Parasitics ahead of the SDC, whose port budgets follow the clock arrivals
 # A routed partition brings its extracted SPEF (VIEW_SPEF); an earlier stage
-# is estimated from placement.
+# is estimated from placement. Where the SPEF's divider is another character,
+# the slashes in the flat database's names are plain characters, so the
+# reader takes the file's divider meanwhile.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(VIEW_SPEF)] 1]
+  if {$divider ne "/"} {
+    # Such a SPEF comes from a copy of the database in which the tree
+    # builder's escaped slashes are plain ones too.
+    set block [ord::get_db_block]
+    foreach one [concat [$block getInsts] [$block getNets]] {
+      if {[regsub -all {\\/} [$one getName] / plain]} { $one rename $plain }
+    }
+  }
+  sta::set_path_divider $divider
   read_spef $::env(VIEW_SPEF)
+  sta::set_path_divider /
 } else {
   estimate_parasitics -placement
 }

@@ -10,37 +10,52 @@ capture stream passes through from west to east. The design is in IHP SG13G2,
 with the partition `fhlt_port` hardened once and placed four times around a
 cross-shaped spine.
 
-![Placed partition fhlt_port](runs/fhlt_port_placed.png)
+![Routed top fhlt_core](runs/fhlt_core_routed.png)
 
-The picture is the partition at detailed placement (run streams4): the two
-histogram SRAMs along the inner (south) edge with the inner-edge pins in the
-gap between them, the TX and RX paths under the port edge and the statistics
-in the east half.
+The picture is the routed top (run core-6): the four partitions, the bottom
+row mirrored so that every port edge faces out, the spine logic in the
+horizontal arm and the AXI4-Lite slave and clock trunk in the vertical arm.
+`runs/fhlt_port_routed.png` shows the routed partition.
 
-**Status: not signed off.** Both levels have been placed at the target clock;
-routing, GDS and the full sign-off runs are open items (see Open items).
+**Status: not signed off.** The partition's full sign-off run passes every
+check but the record of its figures, which a run with `--record` renews. The
+top is routed to GDS but has had no full sign-off run yet. The open items
+are in `signoff/pending` and below.
 
 ## Targets and results
 
 Targets are the specification's (slow corner 1.08 V 125 C with 5% OCV, hold at
-the fast corner too). Each figure names the run that made it; the run records
-are in `runs/`.
+the fast corner too). Each figure names the run that made it; the records are
+in `runs/`. "port sign-off" is the second full `signoff` run of
+`signoff/fhlt_port.toml`, on run port-route-3.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 122.88 MHz (8.138 ns) | partition setup WNS +0.219 ns at detailed placement | streams4 |
-| Signatures per basic frame and port | 15 | 15 | bench workload, STREAMS 8 |
-| Updates lost | 0 | 0 | bench workload, STREAMS 8 |
-| TX pin-to-pin latency | at most 7 cycles | 5 | every bench run, STREAMS 8 |
-| Pass-through pin to pin | at most 5 cycles | 2 | every bench run, STREAMS 8 |
-| Placed cells, partition | about 17,000 | 25,620 | streams4 |
-| Cells, top | about 12,000 | 9,388 placed | fhlt_core stream8 |
-| Partition utilization at start | 54% | 54.0% | streams4 |
-| Tap spread of the H-tree | 150 ps | not measured yet | |
-| Clock insertion | at most 4.6 ns | not measured yet | |
-| Skew within a partition, flat | 0.5 ns, 0.8 ns | not measured yet | |
-| Hold buffers | under 8% of cell area | not measured yet | |
-| Static IR drop | 2.5% per rail (1.5% partition, 1.0% top) | not measured yet | |
+| Core clock, partition | 8.138 ns | setup +0.275 ns, hold +0.030 ns, all modes and corners | port sign-off |
+| Core clock, top | 8.138 ns | setup +0.238 ns (flow SDC), hold +0.048 ns; the functional SDC misses the `rst_n` bound by 0.353 ns | core-6 |
+| Signatures per basic frame and port | 15 | 15 | bench workload (STREAMS 4) |
+| Updates lost | 0 | 0 | bench workload |
+| TX pin-to-pin latency | at most 7 cycles | 5 | every bench run |
+| Pass-through pin to pin | at most 5 cycles | 2 | every bench run |
+| Placed cells, partition | about 17,000 | 28,396 | port sign-off |
+| Cells, top | about 12,000 | 12,068 | core-6 |
+| Placed cells in all | about 80,000 | 125,652 | port sign-off and core-6 |
+| Partition utilization at the floorplan | 54% | 54.0% | streams4 |
+| Tap spread of the H-tree | 150 ps | 4 ps slow, 5 ps fast | core-6, tap report |
+| Clock insertion | at most 4.6 ns | 3.132 ns slow, 1.458 ns fast | core-6, tap report |
+| Skew within a partition | 0.5 ns | 0.289 ns slow, 0.148 ns fast | core-6, tap report |
+| Skew flat | 0.8 ns | 0.604 ns slow, 0.267 ns fast | core-6, tap report |
+| Hold buffers | under 8% of cell area | partition 0.38%, top 0.02% | port-route-3, core-6 |
+| Static IR drop, partition | 1.5% | 0.084% | port sign-off |
+| Static IR drop, top | 1.0% | not measured | |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | core-6 |
+| DRC, LVS | clean | partition clean; top not run | port sign-off |
+| Coverage (partition / top) | 90% lines and branches | 100 / 99.3%, 98.6 / 97.8% | port sign-off, bench runs |
+| Mutants (partition / top) | 26 of 30, 14 of 20 | 29 and 19, 30 and 20 | port sign-off, bench runs |
+
+The partition is 1.7 times its planned cell count at 4 streams, the smallest
+setting the requirements allow (run record on partition size), so the whole
+core is about 1.6 times the planned 80,000 placed cells.
 
 ## Layout of the repository
 
@@ -79,8 +94,15 @@ cache folder.
 
 ## Open items
 
-The list in `signoff/pending` is the authority. At present:
+The list in `signoff/pending` is the authority. In short:
 
-- the bench has not yet been brought to STREAMS = 4;
-- routing, GDS, views from the routed partition, the H-tree and its tap report,
-  flat timing and the full sign-off runs are not done yet.
+- the top has had no full sign-off run; its functional SDC bounds `rst_n` at
+  4.0 ns, which the test-mode reset bypasses at the far port links miss by
+  0.353 ns in run core-6;
+- flat timing across both levels waits for the top's extracted parasitics;
+- the AXI4-Lite slave keeps RVALID and BVALID high for up to three aclk edges
+  after `s_axi_aresetn` falls (design review CR-3);
+- the RTL is not frozen yet, so coverage is not in CI.
+
+No check here is waived. The clock-pin slew script is not needed because no
+SDC limits the slew on clock paths.
