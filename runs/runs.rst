@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run that reached a stage worth recording. Timing is at the slow
+One row per run that reached a stage worth recording. ``signoff.csv`` beside
+this file is written by ``signoff run signoff/fhlt_port.toml --record`` and
+holds the figures of the partition's passing sign-off run. Timing is at the slow
 corner (setup) and the fast corner (hold), from the flow's own reports at the
 stage named. Hold before the clock tree is taken with ideal clocks and is not
 repaired yet. Area is the standard-cell area without the SRAMs.

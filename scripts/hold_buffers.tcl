@@ -1,16 +1,13 @@
 # Share of hold-repair cells in the standard-cell area of a database
-#
-#   HOLD_ODB=build/fhlt_port/results/ihp-sg13g2/fhlt_port/base/6_final.odb \
-#     openroad -no_init -exit scripts/hold_buffers.tcl
-#
-# HOLD_LIMIT_PCT sets the limit (8 unless given). Exits 1 above it, or when
-# the database can't be read.
 
 proc fail {message} {
   puts "FAIL: $message"
   exit 1
 }
 
+# Run as HOLD_ODB=<database> openroad -no_init -exit scripts/hold_buffers.tcl.
+# The limit is HOLD_LIMIT_PCT, 8 unless given, and the exit status is 1 above
+# it or when the database can't be read.
 if {![info exists ::env(HOLD_ODB)] || ![file readable $::env(HOLD_ODB)]} {
   fail "no readable database in HOLD_ODB"
 }

@@ -17,17 +17,18 @@ row mirrored so that every port edge faces out, the spine logic in the
 horizontal arm and the AXI4-Lite slave and clock trunk in the vertical arm.
 `runs/fhlt_port_routed.png` shows the routed partition.
 
-**Status: not signed off.** The partition's full sign-off run passes every
-check but the record of its figures, which a run with `--record` renews. The
-top is routed to GDS but has had no full sign-off run yet. The open items
-are in `signoff/pending` and below.
+**Status: not signed off.** The partition `fhlt_port` has SIGNOFF PASS (the
+full run of `signoff/fhlt_port.toml` with `--record` on run port-route-3).
+The top is routed to GDS but has had no full sign-off run yet, so the design
+as a whole is not signed off. The open items are in `signoff/pending` and
+below.
 
 ## Targets and results
 
 Targets are the specification's (slow corner 1.08 V 125 C with 5% OCV, hold at
 the fast corner too). Each figure names the run that made it; the records are
-in `runs/`. "port sign-off" is the second full `signoff` run of
-`signoff/fhlt_port.toml`, on run port-route-3.
+in `runs/`. "port sign-off" is the full `signoff` run of
+`signoff/fhlt_port.toml` on run port-route-3 that gave SIGNOFF PASS.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
