@@ -1,9 +1,11 @@
 fhlt_core: routed top
 =====================
 
-Run ``core-6``, the top from its clock tree to the GDS over the views of the
-routed partition (written with its extracted SPEF), on placement from
-``core-3``. The die is 3,130 x 2,185.36 um with a 40 um ring.
+Run ``core-8``, the top from synthesis to GDS over the partition's routed run
+``port-route-3``, with the trunk nets renamed and 20% capacitance margin in
+repair (``fhlt_core_spef_names.rst``). The die is 3,130 x 2,185.36 um with a
+40 um ring. ``make finish`` in ``flow/fhlt_core`` builds it in 687 s on 8
+threads, 379 s of it in detailed routing.
 
 Clock
 -----
@@ -11,13 +13,16 @@ Clock
 The balance measured the partition's flip-flops on its routed database and
 put short chains below the spine centre and the AXI4-Lite root::
 
-   Balance: 4 taps, 5332 partition flip-flops at 1.690 ns inside, 2.724 ns from clk
-   Balance: clk_core behind 5 x sg13g2_buf_2, mean 2.063 to 2.725 ns, target 2.724 ns
-   Balance: clknet_0_s_axi_aclk behind 20 x sg13g2_buf_2, mean 0.469 to 2.716 ns, target 2.725 ns
+   Balance: 4 taps, 5332 partition flip-flops at 1.691 ns inside, 2.756 ns from clk
+   Balance: clk_core behind 5 x sg13g2_buf_2, mean 2.067 to 2.721 ns, target 2.756 ns
+   Balance: clknet_0_s_axi_aclk behind 20 x sg13g2_buf_2, mean 0.475 to 2.738 ns, target 2.721 ns
 
-Global routing put the arm on TopMetal1 (251 to 287 um for each of its four
-nets) and the spine on Metal5 (839 um from the centre, 388 and 410 um beyond
-the halfway buffers), with the stubs to the partitions on Metal2 to Metal4.
+In the routed database the first three arm nets lie on TopMetal1 (266 to
+275 um each) and the spine on Metal5 (786 um from the centre, 382 and 402 um
+beyond the halfway buffers). The stubs to the partitions use Metal2 to
+Metal4. The last arm net, into the spine centre, has 148 um on TopMetal1 and
+126 um on Metal4: the detailed router left TopMetal1 40 um short of the
+spine, although the global route had all 280 um there.
 
 ``scripts/tap_report.tcl`` on the final database with the flow's extracted
 SPEF, and the routed partition with its own:
@@ -28,56 +33,66 @@ SPEF, and the routed partition with its own:
    * - Figure (ns)
      - slow
      - fast
-   * - Tap arrivals (midpoint of early and late)
-     - 0.971 to 0.975
-     - 0.439 to 0.444
+   * - Tap arrivals, midpoint of early and late
+     - 1.088 to 1.120
+     - 0.492 to 0.521
    * - Tap spread (limit 0.150)
-     - 0.004
-     - 0.005
+     - 0.033
+     - 0.029
    * - Top clk registers, mean (min to max)
-     - 2.865 (2.698 to 2.982)
-     - 1.295 (1.200 to 1.389)
+     - 2.882 (2.828 to 2.923)
+     - 1.307 (1.270 to 1.341)
    * - Top aclk registers, mean
-     - 2.703
-     - 1.167
+     - 2.689
+     - 1.160
    * - Partition flip-flops, mean
-     - 2.580 to 2.585
-     - 1.215 to 1.220
+     - 2.698 to 2.731
+     - 1.269 to 1.298
    * - Skew within a partition (limit 0.5)
-     - 0.289
-     - 0.148
+     - 0.292
+     - 0.150
    * - Skew flat (limit 0.8)
-     - 0.604
-     - 0.267
+     - 0.426
+     - 0.197
    * - Insertion, latest late arrival (limit 4.6)
-     - 3.132
-     - 1.458
+     - 3.069
+     - 1.422
+
+The taps of the east partitions come 20 to 30 ps after the west ones, since
+the two stubs are routed differently.
 
 Routing
 -------
 
-The second repair ahead of detailed routing removed 28 chained rebuffer
-cells and left 0.03 ns of setup slack on the global routes. Detailed routing
-took 7.5 minutes on 8 threads and ended clean after three rounds of antenna
-repair::
+Global routing ended without overflow, with 41 jumpers and 1 diode from
+antenna repair. The second repair found no rebuffer chain this time and left
+0.04 ns of setup slack. Detailed routing ended clean after three rounds of
+antenna repair::
 
-   [INFO DRT-0199]   Number of violations = 5111.
+   [INFO DRT-0199]   Number of violations = 5196.
    ...
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO GRT-0015] Inserted 35 diodes.
+   [INFO GRT-0015] Inserted 41 diodes.
    [INFO GRT-0015] Inserted 5 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
 
-Wire length 892,009 um (Metal2 230,274, Metal3 335,720, Metal4 96,440,
-Metal5 223,556, TopMetal1 6,018) and 76,817 vias. The GDS merge found every
-cell, the partition's included::
-
-   [INFO] No orphan cells in the final layout
-
-``scripts/tm2_spacing.py`` on the GDS::
+Wire length 886,233 um (Metal2 229,948, Metal3 339,518, Metal4 96,488,
+Metal5 212,570, TopMetal1 7,707) and 76,683 vias. ``scripts/tm2_spacing.py``
+on the GDS::
 
    TopMetal2 in fhlt_core: 109 shapes, 0 wider than 5.0 um
    PASS no TopMetal2 line within 5.0 um of a wide one over 50.0 um
+
+The kit's DRC deck, main rules without the density and extra ones, found no
+marker in the GDS (37 tables, 41 minutes on 2 processes)::
+
+   KLayout DRC Check Passed: No DRC violations detected in the layout.
+
+The kit's antenna deck, made stricter so that it credits a diode only on the
+gate's own net, marks 8 gates in the GDS with a cumulative ratio between
+200.2 and 208.5, against the limit of 200. Six of them lie inside the
+partitions beside their clock pins (two in each of three copies, 203.2 to
+208.5). The other two are gates of ``u_bridge/_344_`` in the arm, at 200.2.
 
 Timing
 ------
@@ -91,54 +106,54 @@ Each corner in an openroad session of its own, on the extracted SPEF.
      - Setup WNS / TNS (ns)
      - Hold WNS / TNS (ns)
    * - flow SDC, slow
-     - +0.238 / 0
-     - +0.207 / 0
+     - +0.164 / 0
+     - +0.340 / 0
    * - flow SDC, fast
-     - +2.348 / 0
-     - +0.048 / 0
+     - +2.311 / 0
+     - +0.050 / 0
    * - func, slow
-     - -0.353 / -1.383
-     - +0.207 / 0
+     - -0.425 / -0.979
+     - +0.340 / 0
    * - func, fast
-     - +2.043 / 0
-     - +0.048 / 0
+     - +2.049 / 0
+     - +0.050 / 0
    * - shift, slow
-     - +0.238 / 0
-     - +0.207 / 0
+     - +0.164 / 0
+     - +0.340 / 0
    * - shift, fast
-     - +2.348 / 0
-     - +0.048 / 0
+     - +2.311 / 0
+     - +0.050 / 0
 
-The functional mode misses its bound on ``rst_n`` at four gates::
+The functional mode misses its bound on ``rst_n`` at four gates, and nowhere
+else::
 
-   Startpoint: rst_n (input port clocked by clk)
-   Endpoint: u_link1/_510_/A (internal path endpoint)
-                            0.000    3.008 ^ input external delay
-     4    0.388    0.621    0.643    4.189 ^ place4738/X (sg13g2_buf_4)
-                                    -0.353   slack (VIOLATED)
+   u_link1/_510_/A (sg13g2_nand2_1)        4.000    4.425   -0.425 (VIOLATED)
+   u_link3/_510_/A (sg13g2_nand2_1)        4.000    4.425   -0.425 (VIOLATED)
+   u_link0/_510_/A (sg13g2_nand2_1)        4.000    4.064   -0.064 (VIOLATED)
+   u_link2/_510_/A (sg13g2_nand2_1)        4.000    4.064   -0.064 (VIOLATED)
+   u_core_reset/u_sync/stage1$_DFF_P_/D    3.593    3.456    0.137 (MET)
 
 These are the test-mode reset bypasses of the four port links, which case
 analysis blocks in this mode. The input delay of ``rst_n`` counts from the
-mean clock arrival at the top's registers (3.008 ns), so the 4.0 ns bound
-leaves about 1 ns for 1,900 um from the south pin to the far links. The flow
-SDC bounds ``rst_n`` at 12 ns for the shift mode, so the flow never saw this
-bound. The synchronizer's first stage meets it by 0.007 ns. This is left to
-the constraints.
+mean clock arrival at the top's registers (about 3.0 ns), so the 4.0 ns bound
+leaves about 1 ns for up to 1,900 um from the south pin to the far links. The
+flow SDC bounds ``rst_n`` at 12 ns for the shift mode, so the flow never saw
+this bound. This is left to the constraints.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - core-6
+     - core-8
    * - Cells (without fill) / area
-     - 12,068 / 191,530 um2
+     - 12,167 / 191,622 um2
    * - Antenna diodes
-     - 2,294 (12,487 um2)
+     - 2,327 (12,666 um2)
    * - Hold buffers
-     - 2 (33 um2, 0.02% of cell area)
+     - 7 (114 um2, 0.06% of cell area)
    * - Overflow at global routing
      - 0
    * - Router violations / check_antennas
      - 0 / 0
-   * - Flow run time, synthesis to GDS
-     - 785 s (detailed routing 449 s)
+   * - Fanout over 8 in the flow's report
+     - 2 nets, each 4 cells and 9 or 10 diodes

@@ -36,16 +36,16 @@ scratch folders and are not kept.
      - a copy of the placed partition of run stream8 with ``txi_data[0]``
        moved to the west edge: ``FAIL 1 pins on the wrong edge``, exit 1
    * - ``scripts/tap_report.tcl``
-     - routed top of run core-6 with its extracted SPEF, over the routed
+     - routed top of run core-8 with its extracted SPEF, over the routed
        partition: ``PASS taps within 0.15 ns, insertion within 4.6 ns, skew
        within 0.5 ns in a partition and 0.8 ns flat``
-     - the clock-tree database of run core-6 with the east tap buffer moved
-       700 um east: ``FAIL slow: tap spread 0.787 ns over the limit of 0.150
+     - the clock-tree database of run core-8 with the east tap buffer moved
+       700 um east: ``FAIL slow: tap spread 0.830 ns over the limit of 0.150
        ns`` and the flat skew at both corners, exit 1. A partition database
        that does not exist: ``FAIL slow: no flip-flop of the partition
        timed``, exit 1
    * - ``scripts/tm2_spacing.py``
-     - GDS of run core-6: ``PASS no TopMetal2 line within 5.0 um of a wide
+     - GDS of run core-8: ``PASS no TopMetal2 line within 5.0 um of a wide
        one over 50.0 um``
      - a GDS with a 6 um TopMetal2 line 4 um from a 2 um line over 100 um:
        ``FAIL 1 places under 5.0 um beside a wide line over 50.0 um``, exit

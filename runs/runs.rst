@@ -100,6 +100,22 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 191,530
+   * - fhlt_core core-7 (over port-route-3, wire RC per corner)
+     - GDS
+     - -0.24 (scan_en, flow SDC only)
+     - -0.48
+     - no violation
+     - 0
+     - 0
+     - not recorded
+   * - fhlt_core core-8 (trunk nets renamed, CAP_MARGIN 20)
+     - GDS
+     - +0.16 (flow report; +0.164 one corner a session)
+     - 0
+     - +0.050 (one corner a session)
+     - 0
+     - 0
+     - 191,622
    * - fhlt_port port-cts-1 (SRAMs on the tree builder's macro tree)
      - clock tree
      - +0.111

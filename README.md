@@ -12,7 +12,7 @@ cross-shaped spine.
 
 ![Routed top fhlt_core](runs/fhlt_core_routed.png)
 
-The picture is the routed top (run core-6): the four partitions, the bottom
+The picture is the routed top (run core-8): the four partitions, the bottom
 row mirrored so that every port edge faces out, the spine logic in the
 horizontal arm and the AXI4-Lite slave and clock trunk in the vertical arm.
 `runs/fhlt_port_routed.png` shows the routed partition.
@@ -33,24 +33,24 @@ in `runs/`. "port sign-off" is the full `signoff` run of
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 8.138 ns | setup +0.275 ns, hold +0.030 ns, all modes and corners | port sign-off |
-| Core clock, top | 8.138 ns | setup +0.238 ns (flow SDC), hold +0.048 ns; the functional SDC misses the `rst_n` bound by 0.353 ns | core-6 |
+| Core clock, top | 8.138 ns | setup +0.164 ns (flow SDC), hold +0.050 ns; the functional SDC misses the `rst_n` bound by 0.425 ns | core-8 |
 | Signatures per basic frame and port | 15 | 15 | bench workload (STREAMS 4) |
 | Updates lost | 0 | 0 | bench workload |
 | TX pin-to-pin latency | at most 7 cycles | 5 | every bench run |
 | Pass-through pin to pin | at most 5 cycles | 2 | every bench run |
 | Placed cells, partition | about 17,000 | 28,396 | port sign-off |
-| Cells, top | about 12,000 | 12,068 | core-6 |
-| Placed cells in all | about 80,000 | 125,652 | port sign-off and core-6 |
+| Cells, top | about 12,000 | 12,167 | core-8 |
+| Placed cells in all | about 80,000 | 125,751 | port sign-off and core-8 |
 | Partition utilization at the floorplan | 54% | 54.0% | streams4 |
-| Tap spread of the H-tree | 150 ps | 4 ps slow, 5 ps fast | core-6, tap report |
-| Clock insertion | at most 4.6 ns | 3.132 ns slow, 1.458 ns fast | core-6, tap report |
-| Skew within a partition | 0.5 ns | 0.289 ns slow, 0.148 ns fast | core-6, tap report |
-| Skew flat | 0.8 ns | 0.604 ns slow, 0.267 ns fast | core-6, tap report |
-| Hold buffers | under 8% of cell area | partition 0.38%, top 0.02% | port-route-3, core-6 |
+| Tap spread of the H-tree | 150 ps | 33 ps slow, 29 ps fast | core-8, tap report |
+| Clock insertion | at most 4.6 ns | 3.069 ns slow, 1.422 ns fast | core-8, tap report |
+| Skew within a partition | 0.5 ns | 0.292 ns slow, 0.150 ns fast | core-8, tap report |
+| Skew flat | 0.8 ns | 0.426 ns slow, 0.197 ns fast | core-8, tap report |
+| Hold buffers | under 8% of cell area | partition 0.38%, top 0.06% | port-route-3, core-8 |
 | Static IR drop, partition | 1.5% | 0.084% | port sign-off |
 | Static IR drop, top | 1.0% | not measured | |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | core-6 |
-| DRC, LVS | clean | partition clean; top not run | port sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | core-8 |
+| DRC, LVS | clean | partition clean; top kit DRC main rules 0 markers, LVS not run | port sign-off, core-8 |
 | Coverage (partition / top) | 90% lines and branches | 100 / 99.3%, 98.6 / 97.8% | port sign-off, bench runs |
 | Mutants (partition / top) | 26 of 30, 14 of 20 | 29 and 19, 30 and 20 | port sign-off, bench runs |
 
@@ -99,7 +99,7 @@ The list in `signoff/pending` is the authority. In short:
 
 - the top has had no full sign-off run; its functional SDC bounds `rst_n` at
   4.0 ns, which the test-mode reset bypasses at the far port links miss by
-  0.353 ns in run core-6;
+  0.425 ns in run core-8;
 - flat timing across both levels waits for the top's extracted parasitics;
 - the AXI4-Lite slave keeps RVALID and BVALID high for up to three aclk edges
   after `s_axi_aresetn` falls (design review CR-3);
