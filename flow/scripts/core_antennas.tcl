@@ -13,6 +13,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-Metal5 -clock Metal5-$::env
 # that shared it went down to Metal4. TopMetal1 keeps its full capacity.
 set_global_routing_layer_adjustment TopMetal1 0.0
 
+# The trunk is the only clock tree that the router keeps on TopMetal1, and
+# timing repair leaves it alone
+source [file join [file dirname [info script]] trunk_clocks.tcl]
+
 # Antenna diodes at the partition edges
 
 set diode [[ord::get_db] findMaster $::env(FHLT_DIODE)]

@@ -25,6 +25,7 @@ if {[llength $chained]} { remove_buffers {*}$chained }
 # the clock nets that drive only buffers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-Metal5 -clock Metal5-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment TopMetal1 0.0
+source [file join [file dirname [info script]] trunk_clocks.tcl]
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_second_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 repair_design_helper
