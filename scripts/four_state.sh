@@ -12,7 +12,7 @@ yosys -q -p "read_liberty -ignore_miss_func $FLOW_HOME/platforms/ihp-sg13g2/lib/
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 iverilog -g2012 -DFUNCTIONAL -o "$out/sim" \
-    tests/four_state/four_state_tb.sv tests/four_state/sg13g2_slgcp_1.v "$out/cells.v" \
+    tests/four_state/four_state_tb.sv tests/cases/sg13g2_slgcp_1.v "$out/cells.v" \
     "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$port_netlist" "$core_netlist"
 vvp -n "$out/sim" | tee "$out/sim.log"

@@ -27,7 +27,7 @@ else
 fi
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-set -- "$bench" tests/four_state/sg13g2_slgcp_1.v "$out/cells.v" \
+set -- "$bench" tests/cases/sg13g2_slgcp_1.v "$out/cells.v" \
     "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$port_netlist" ${core_netlist:+"$core_netlist"}
 
