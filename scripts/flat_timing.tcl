@@ -79,6 +79,101 @@ proc hold_class {start end} {
   return other
 }
 
+# Pin groups
+# As the budget tables of the integration notes split them. A partition group
+# is timed through its pins on every copy, a top group from its inputs and to
+# its outputs. The clock ports are left out of s_axi_*.
+set partition_groups {
+  txi       {txi_*}
+  rxi       {rxi_*}
+  txo       {txo_*}
+  cap_in    {cap_in_*}
+  cap_out   {cap_out_*}
+  inner_in  {rst_n port_id* tod_* rb_req rb_write rb_addr* rb_wdata*}
+  inner_out {rb_resp rb_rdata* rb_err irq_port}
+  scan      {scan_en test_mode scan_in* scan_out*}
+}
+set top_groups {
+  txi       {p*_txi_*}
+  rxi       {p*_rxi_*}
+  txo       {p*_txo_*}
+  cap_in    {cap_in_*}
+  cap_out   {cap_out_*}
+  axi       {s_axi_* irq}
+  scan_clk  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
+             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}
+  scan_aclk {scan_in[9] scan_out[9]}
+  test      {scan_en test_mode}
+  async     {rst_n pps_in}
+}
+set pin_groups [list partition $partition_groups]
+if {$top ne $partition} { lappend pin_groups top $top_groups }
+
+# Worst path of each side through one group, as {side {slack pin}}
+# A partition pin is found on the path by its net inside the copy, which
+# carries the pin's name. The partition alone is timed from and to its ports.
+proc group_worst {level patterns} {
+  global top partition
+  if {$level eq "partition" && $top ne $partition} {
+    set patterns [lmap pattern $patterns {string cat u_port*/ $pattern}]
+    set find get_pins
+  } else {
+    set find get_ports
+  }
+  set members {}
+  foreach pattern $patterns {
+    set found [$find -quiet $pattern]
+    if {![llength $found]} { error "no pin matches $pattern" }
+    lappend members {*}$found
+  }
+  set names [dict create]
+  foreach member $members {
+    dict set names [get_full_name $member] 1
+  }
+
+  if {$find eq "get_pins"} {
+    set queries [list -through $members]
+  } else {
+    set free [dict create]
+    foreach port [all_inputs -no_clocks] {
+      dict set free [get_full_name $port] 1
+    }
+    set inputs {}
+    set outputs {}
+    foreach port $members {
+      if {[dict exists $free [get_full_name $port]]} { lappend inputs $port }
+      if {[get_property $port direction] eq "output"} { lappend outputs $port }
+    }
+    set queries {}
+    if {[llength $inputs]} { lappend queries -from $inputs }
+    if {[llength $outputs]} { lappend queries -to $outputs }
+  }
+
+  set worst [dict create]
+  foreach {option objects} $queries {
+    foreach path [find_timing_paths -path_delay min_max $option $objects -group_path_count 1] {
+      set side [$path min_max]
+      set slack [get_property $path slack]
+      if {[dict exists $worst $side] && [lindex [dict get $worst $side] 0] <= $slack} continue
+      set pin ""
+      foreach point [get_property $path points] {
+        set leaf [get_property $point pin]
+        set net [get_nets -quiet -of_objects $leaf]
+        # A top port's own pin has no net and gives NULL
+        set on [list [get_full_name $leaf]]
+        if {$net ni {"" NULL}} { lappend on [get_full_name $net] }
+        foreach name $on {
+          if {[dict exists $names $name]} { set pin $name; break }
+        }
+        if {$pin ne ""} break
+      }
+      if {$pin eq ""} { error "no pin of the group on its worst $side path" }
+      dict set worst $side [list $slack $pin]
+    }
+  }
+  return $worst
+}
+
 # One mode at one corner
 proc session {mode corner} {
   global top partition instances levels
@@ -192,6 +287,21 @@ proc session {mode corner} {
     if {![string is double -strict $slack]} { fail "$mode $corner: no hold slack for class $class" }
     puts [format "HOLD_CLASS %s %s %s %+.3f %s %d" $mode $corner $class $slack $end [llength $members]]
   }
+
+  # Slack by pin group
+  foreach {level groups} $::pin_groups {
+    dict for {group patterns} $groups {
+      if {[catch {group_worst $level $patterns} worst]} { fail "$mode $corner: $level pin group $group: $worst" }
+      foreach side {max min} check {setup hold} {
+        if {![dict exists $worst $side]} {
+          puts [format "GROUP %s %s %s %s %s untimed -" $mode $corner $check $level $group]
+          continue
+        }
+        lassign [dict get $worst $side] slack pin
+        puts [format "GROUP %s %s %s %s %s %+.3f %s" $mode $corner $check $level $group $slack $pin]
+      }
+    }
+  }
 }
 
 if {[info exists ::env(FLAT_MODE)]} {
@@ -238,6 +348,18 @@ foreach {mode corner log channel} $jobs {
     puts "$mode $corner: hold classes missing or repeated, see $log"
   }
   lappend hold_lines {*}$found
+
+  set expected {}
+  foreach {level groups} $pin_groups {
+    foreach group [dict keys $groups] {
+      lappend expected "setup $level $group" "hold $level $group"
+    }
+  }
+  set found [lsearch -all -inline $text "GROUP *"]
+  if {[lsort [lmap line $found {lrange $line 3 5}]] ne [lsort $expected]} {
+    incr failed
+    puts "$mode $corner: pin groups missing or repeated, see $log"
+  }
 }
 
 # Hold by class
