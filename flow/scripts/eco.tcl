@@ -32,6 +32,23 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# Hold into the partitions
+# The round times each partition by its timing model, which reads the hold of
+# the paths into a partition about 0.14 ns better than flat timing does (trial
+# t5: TX inputs +0.089 ns here, -0.048 ns flat, at the fast corner). Where
+# ECO_PARTITION_HOLD_UNCERTAINTY is set, it is the hold uncertainty at the
+# partitions' clock pins in this session only, so that those paths are
+# repaired against the flat figure. The written constraints keep the SDC's.
+if {[env_var_exists_and_non_empty ECO_PARTITION_HOLD_UNCERTAINTY]} {
+  set clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend clock_pins {*}[get_pins -quiet [$inst getName]/clk] }
+  }
+  if {![llength $clock_pins]} { error "ECO: ECO_PARTITION_HOLD_UNCERTAINTY is set, but no partition has a clk pin" }
+  set_clock_uncertainty -hold $::env(ECO_PARTITION_HOLD_UNCERTAINTY) $clock_pins
+  note "hold uncertainty $::env(ECO_PARTITION_HOLD_UNCERTAINTY) ns at [llength $clock_pins] partition clock pins"
+}
+
 # Fanout as sign-off counts it
 # OpenSTA counts an antenna diode as a load, and repair has put diodes on nets
 # that already drive 8 cells. Sign-off counts diodes as capacitance only, so a

@@ -45,10 +45,26 @@ proc trunk_clocks_refresh {} {
   delete_clock [get_clocks trunk_clocks_probe]
 }
 
+# Signals up to Metal5
+# The detailed router takes its top layer from the signal range, so the
+# detailed routing session opens it to TopMetal1 (core_second_repair.tcl), and
+# the database keeps that. A global route there (the antenna repair after
+# detailed routing, the ECO round) would then give signals, and the other
+# trees as signals, TopMetal1 again, so each call gets Metal5 as the top.
+proc trunk_clocks_signal_range {block} {
+  set names {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] > 0} { dict set names [$layer getRoutingLevel] [$layer getName] }
+  }
+  return [list [dict get $names [$block getMinRoutingLayer]] [dict get $names [$block getMaxRoutingLayer]]]
+}
+
 proc trunk_clocks_only {command args} {
   set block [ord::get_db_block]
   set trunk [trunk_clocks_nets $block]
   if {[llength $trunk] < 8} { error "trunk_clocks: found [llength $trunk] trunk nets" }
+  set range [trunk_clocks_signal_range $block]
+  set_routing_layers -signal [lindex $range 0]-Metal5
   set roots [trunk_clocks_roots $block]
   set_disable_timing $roots
   trunk_clocks_refresh
@@ -64,6 +80,7 @@ proc trunk_clocks_only {command args} {
   foreach net $others { $net setSigType CLOCK }
   unset_disable_timing $roots
   trunk_clocks_refresh
+  set_routing_layers -signal [join $range -]
   return -options $options $result
 }
 
