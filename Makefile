@@ -1,7 +1,8 @@
 # Builds, checks and signs off the fronthaul latency tester core
 #
 #   make test       the landing checks (CI)
-#   make signoff    every level from a clean checkout to GDS, then sign-off
+#   make views      the hand-off views of both levels in build/views
+#   make signoff    every level from a clean checkout to GDS, the views, then sign-off
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
@@ -15,11 +16,17 @@ PORT_RESULTS = build/fhlt_port/results/ihp-sg13g2/fhlt_port/eco
 CORE_RESULTS = build/fhlt_core/results/ihp-sg13g2/fhlt_core/eco
 PORT_THREADS ?= 8
 CORE_THREADS ?= 8
+# Hold uncertainty at the partitions' clock pins in the top's ECO round: the
+# SDC's 0.05 ns and 0.2 ns for the gap between the partition's timing model
+# and flat timing on the paths into it
+CORE_PARTITION_HOLD_UNCERTAINTY ?= 0.25
 # RECORD=--record writes the sign-off figures into runs/signoff.csv
 RECORD ?=
+# Name of the run that the views' manifest and the budget table give
+RUN_NAME ?= local
 
 .PHONY: test bench coverage ci-bench ci-coverage ci-flow ci-early ci-floorplan four-state \
-	port-place port-route port-eco port-views core-place core-route core-eco signoff signoff-port signoff-core \
+	port-place port-route port-eco port-views views views-port views-core core-place core-route core-eco signoff signoff-port signoff-core \
 	own-checks scan-shift floorplan-check tap-report hold-buffers tm2-spacing flat-timing htree-layers \
 	antenna-strict
 
@@ -90,14 +97,26 @@ core-eco: core-route
 
 build/fhlt_core/eco/done: $(CORE_BASE)/6_final.odb $(PORT_RESULTS)/6_final.odb flow/scripts/eco.tcl
 	signoff run signoff/fhlt_core.toml --only parasitics -D variant=base --out build/signoff/fhlt_core_routed
-	$(MAKE) -C flow/fhlt_core eco NUM_CORES=$(CORE_THREADS) ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_core_routed/parasitics
+	$(MAKE) -C flow/fhlt_core eco NUM_CORES=$(CORE_THREADS) ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_core_routed/parasitics \
+	  ECO_PARTITION_HOLD_UNCERTAINTY=$(CORE_PARTITION_HOLD_UNCERTAINTY)
 	signoff run signoff/fhlt_core.toml --only parasitics --out build/signoff/fhlt_core_eco
 	touch $@
 
-signoff-port: port-eco
+# Hand-off views of both levels, from the layouts after the ECO round
+# The committed copies under views/ are compared with these by sign-off.
+views: views-port views-core
+	VIEWS_RUN=$(RUN_NAME) python3 scripts/views_manifest.py build/views
+
+views-port: port-views
+	$(MAKE) -C flow/fhlt_port handoff NUM_CORES=$(PORT_THREADS)
+
+views-core: core-eco
+	$(MAKE) -C flow/fhlt_core handoff NUM_CORES=$(CORE_THREADS)
+
+signoff-port: views-port
 	signoff run signoff/fhlt_port.toml
 
-signoff-core: core-eco signoff-port
+signoff-core: views-core signoff-port
 	signoff run signoff/fhlt_core.toml
 
 # The project's own checks on the levels after their ECO round
@@ -127,8 +146,11 @@ hold-buffers:
 tm2-spacing:
 	$${PYTHON_EXE:-python3} scripts/tm2_spacing.py $(CORE_RESULTS)/6_final.gds fhlt_core
 
+# Flat timing also gives the slack through each pin group, written as a table
+# for the integration notes
 flat-timing:
 	sta -no_init -exit scripts/flat_timing.tcl
+	$${PYTHON_EXE:-python3} scripts/budget_table.py --run $(RUN_NAME) build/flat_timing/fhlt_core build/flat_timing/budgets.rst
 
 htree-layers:
 	python3 scripts/htree_layers.py $(CORE_RESULTS)/6_final.def
@@ -144,10 +166,11 @@ antenna-strict:
 # since it reads that verdict. Each sign-off run and own check runs even when
 # one before it has failed, and the target fails at the end if any did.
 signoff:
-	$(MAKE) port-views
+	$(MAKE) views-port
 	status=0; \
 	signoff run signoff/fhlt_port.toml $(RECORD) > build/signoff_fhlt_port.log 2>&1 & port=$$!; \
-	$(MAKE) core-eco || { wait $$port; exit 1; }; \
+	$(MAKE) views-core || { wait $$port; exit 1; }; \
+	VIEWS_RUN=$(RUN_NAME) python3 scripts/views_manifest.py build/views || status=1; \
 	wait $$port || status=1; tail -3 build/signoff_fhlt_port.log; \
 	signoff run signoff/fhlt_core.toml $(RECORD) > build/signoff_fhlt_core.log 2>&1 & core=$$!; \
 	$(MAKE) -k -j3 own-checks || status=1; \

@@ -109,3 +109,20 @@ reason = "every register is a 32-bit word, so the slave decodes byte address bit
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR and never EXOKAY, so bit 0 of each response is 0"
+
+# Hand-off views: the committed text views equal the ones that make views builds
+[[rebuilt]]
+committed = "views/fhlt_core/fhlt_core.lef"
+built = "build/views/fhlt_core/fhlt_core.lef"
+
+[[rebuilt]]
+committed = "views/fhlt_core/fhlt_core_*.lib"
+built = "build/views/fhlt_core/fhlt_core_*.lib"
+
+[[rebuilt]]
+committed = "views/fhlt_core/fhlt_core_*.sdc"
+built = "build/views/fhlt_core/fhlt_core_*.sdc"
+
+[[rebuilt]]
+committed = "views/fhlt_core/fhlt_core.v"
+built = "build/views/fhlt_core/fhlt_core.v"

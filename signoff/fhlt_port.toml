@@ -63,3 +63,16 @@ load_ff = 10
 what = "unread_input"
 names = ["test_mode"]
 reason = "the top bypasses the partition's registered reset in test mode, so the partition itself has no use for the pin; it stays so that the partition's pins follow the plan"
+
+# Hand-off views: the committed text views equal the ones that make views builds
+[[rebuilt]]
+committed = "views/fhlt_port/fhlt_port.lef"
+built = "build/views/fhlt_port/fhlt_port.lef"
+
+[[rebuilt]]
+committed = "views/fhlt_port/fhlt_port_*.lib"
+built = "build/views/fhlt_port/fhlt_port_*.lib"
+
+[[rebuilt]]
+committed = "views/fhlt_port/fhlt_port_*.sdc"
+built = "build/views/fhlt_port/fhlt_port_*.sdc"

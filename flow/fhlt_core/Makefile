@@ -2,6 +2,28 @@ LEVEL = fhlt_core
 NUM_CORES ?= 4
 include ../orfs.mk
 
+# Views of the top for chip integration, from the layout after the ECO round
+# and its sign-off extraction, one corner a session
+VIEWS = $(WORK_HOME)/views
+PORT_VIEWS = $(ROOT)/build/fhlt_port/views
+VIEW_DB = $(ECO_RESULTS)/6_final.odb
+VIEW_SPEF_DIR = $(ROOT)/build/signoff/$(LEVEL)_eco/parasitics
+$(foreach corner,$(CORNER_NAMES),$(eval $(corner)_LIBS = $($(corner)_KIT_LIBS) $(PORT_VIEWS)/fhlt_port_$(corner).lib))
+VIEW_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 VIEW_ODB=$(VIEW_DB) VIEW_CELL=$(LEVEL) \
+	VIEW_SDC=$(ROOT)/constraints/fhlt_core_flow.sdc \
+	openroad -no_init -threads $(NUM_CORES) -exit $(ROOT)/flow/scripts/write_views.tcl
+
+.PHONY: views
+views: $(VIEWS)/fhlt_core.lef $(VIEWS)/fhlt_core_slow.lib $(VIEWS)/fhlt_core_fast.lib $(VIEWS)/fhlt_core_typ.lib
+
+$(VIEWS)/fhlt_core.lef: $(VIEW_DB)
+	mkdir -p $(VIEWS)
+	VIEW_KIND=lef VIEW_LIBS="$(typ_LIBS)" VIEW_OUT=$@ $(VIEW_RUN) > $(VIEWS)/lef.log 2>&1
+
+$(VIEWS)/fhlt_core_%.lib: $(VIEW_DB) $(VIEW_SPEF_DIR)/slow_1p08V_125C.spef
+	mkdir -p $(VIEWS)
+	VIEW_KIND=$* VIEW_LIBS="$($*_LIBS)" VIEW_SPEF=$(VIEW_SPEF_DIR)/$($*_CORNER).spef VIEW_OUT=$@ $(VIEW_RUN) > $(VIEWS)/$*.log 2>&1
+
 PICTURE_WIDTH = 2400
 PICTURE_HEIGHT = 1989
 

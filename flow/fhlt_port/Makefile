@@ -6,19 +6,14 @@ include ../orfs.mk
 # early start of the top (VIEW_STAGE=4_cts)
 VIEW_STAGE ?= 6_final
 VIEWS = $(WORK_HOME)/views
-KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
-SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist
-slow_LIBS = $(KIT_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
-fast_LIBS = $(KIT_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
-typ_LIBS = $(KIT_LIB)_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
+slow_LIBS = $(slow_KIT_LIBS)
+fast_LIBS = $(fast_KIT_LIBS)
+typ_LIBS = $(typ_KIT_LIBS)
 
 # A routed view is written from the layout after the ECO round, with the
 # extraction of its corner from a signoff run on that layout (newer than
 # 6_final.odb), or else the flow's nominal one.
 SIGNOFF_SPEF ?= $(ROOT)/build/signoff/$(LEVEL)_eco/parasitics
-slow_CORNER = slow_1p08V_125C
-fast_CORNER = fast_1p32V_m40C
-typ_CORNER = typ_1p20V_25C
 VIEW_VARIANT ?= $(if $(filter 6_final,$(VIEW_STAGE)),eco,base)
 VIEW_DB = $(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/$(VIEW_VARIANT)/$(VIEW_STAGE).odb
 view_spef = $(if $(filter 6_final,$(VIEW_STAGE)),$(or \

@@ -1,7 +1,10 @@
-# Views of the partition for fhlt_core: its abstract LEF, or the timing model of one corner
+# Views of a level: its abstract LEF, the timing model of one corner, or the
+# constraints of one mode as timing sees them on the layout
 #
 # One corner is loaded per session. With several loaded, the fast view takes
 # the slow corner's clock-to-output and hides hold misses at the top.
+
+set cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "fhlt_port"}]
 
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
@@ -32,9 +35,14 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 }
 
 # The port driver of the SDC would count into every arc of the model, so it
-# is left out of these sessions.
-proc set_driving_cell {args} {}
+# is left out of the timing model's sessions.
 set ::clock_tree_built 1
+if {$::env(VIEW_KIND) eq "sdc"} {
+  read_sdc $::env(VIEW_SDC)
+  write_sdc -no_timestamp $::env(VIEW_OUT)
+  exit
+}
+proc set_driving_cell {args} {}
 read_sdc $::env(VIEW_SDC)
 set_clock_latency -source 0 [all_clocks]
 
@@ -42,5 +50,5 @@ if {$::env(VIEW_KIND) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)
 } else {
   report_parasitic_annotation
-  write_timing_model -library_name fhlt_port_$::env(VIEW_KIND) -cell_name fhlt_port $::env(VIEW_OUT)
+  write_timing_model -library_name ${cell}_$::env(VIEW_KIND) -cell_name $cell $::env(VIEW_OUT)
 }
