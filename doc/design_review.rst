@@ -178,8 +178,9 @@ Review of the closure changes
 The changes that closure made to the clock structure and to the routed flow
 (mirrored arm buffers, TopMetal1 left to clock nets that drive only buffers,
 the balance of the top's registers, the ECO round and its eco variant, the
-stricter antenna deck) were reviewed in the same way, from the requirements,
-the plan, the changes and their run record only. Here δ is how much later the
+stricter antenna deck, and later the trunk as the only clock net in global
+routing with the hold repair into the partitions) were reviewed in the same
+way, from the requirements, the plan, the changes and their run record only. Here δ is how much later the
 top's clk registers are clocked than the partitions' mean insertion.
 
 .. list-table::
@@ -194,13 +195,13 @@ top's clk registers are clocked than the partitions' mean insertion.
    * - CC-1
      - serious
      - The hold of the TX and RX inputs moves one for one with δ at the fast corner, and the flow aims at δ = 0. Run clean-1 had δ = 0.049 ns and TX hold +0.015 ns, so at the flow's own target TX hold would be about -0.034 ns and RX about -0.026 ns. The margin comes from an estimate error, not from the design.
-     - Open. Either a fixed offset in the balance target or a negative minimum input delay on the partition's inputs; the README lists it.
-     - run clean-2: tap report δ and flat hold by class at both corners
+     - Fixed by the top's ECO round rather than by the balance: it repairs the paths into the partitions against a hold uncertainty of 0.25 ns at their clock pins (CC-14), which no longer depends on δ.
+     - flat hold by class at both corners, run clean-3
    * - CC-2
      - serious
      - The top's ECO round times against the partition's Liberty view, which read TX and RX hold about 0.1 ns better than flat timing, so in trial h2 it had nothing to change while flat hold was -0.017 ns.
-     - Open, with CC-1. A hold margin on the top's port input paths in the round would cover the gap.
-     - flat timing after the round, run clean-2
+     - Fixed with CC-14: the round's own session puts the flat gap on the partitions' clock pins as hold uncertainty.
+     - flat timing after the round, run clean-3
    * - CC-3
      - minor
      - The partition's input budgets (TX 3.7 ns, RX 3.3 ns, capture 4.8 ns, control 3.0 ns) leave the top 0.4 ns for its port buffer and wire at δ = 0; at δ = 0.231 ns the top gets 0.169 ns. Flat setup has +0.283 ns, so nothing fails.
@@ -209,8 +210,8 @@ top's clk registers are clocked than the partitions' mean insertion.
    * - CC-4
      - minor
      - Signals may use TopMetal1 again in the detailed router's session, so a net rerouted by the antenna repair after detailed routing, or by the top's ECO round, can take TopMetal1 over a partition, as the jumper on ``scan_in[1]`` did.
-     - Open. The round and the repair after detailed routing can keep the Metal5 range and give the detailed router its top layer on its own.
-     - the top's DEF; an own check for signal wires on TopMetal1 is not written yet
+     - Fixed for the global routes of those reroutes: each global route and antenna repair now stops signals at Metal5 and restores the block's range afterwards (CC-12). The detailed router itself may still leave a guide for TopMetal1.
+     - a session that prints the signal range before, inside and after a wrapped call (Metal2 to TopMetal1, Metal2 to Metal5, Metal2 to TopMetal1); no own check for signal wires on TopMetal1 is written
    * - CC-5
      - minor
      - The run record named no figure of the final flow, since trial h2 still had the balance after global routing.
@@ -242,9 +243,37 @@ top's clk registers are clocked than the partitions' mean insertion.
      - Fixed: the argument is taken out of the record.
      - run record, trial h2
 
+   * - CC-11
+     - minor
+     - During global routing only the trunk is meant to be a clock net, but the ``s_axi_aclk`` port net stays one, because the aclk clock starts at the port, so the router keeps it on Metal5 and TopMetal1. If the tree builder put the aclk root buffer north of the pin, that net could take the TopMetal1 column beside ``htree_root`` and ``clk_arm1``, the fault of run clean-2 with another net.
+     - Open. In trial t5c the net is short and every arm net is at 98.3% or more on TopMetal1.
+     - ``scripts/htree_layers.py`` on the layout after the ECO round, in every ``make signoff``
+   * - CC-12
+     - minor
+     - The detailed router's session opens the signal range to TopMetal1 and the database keeps it, so the antenna repair after detailed routing and the ECO round routed the other clock trees, typed as signals, with TopMetal1 open.
+     - Fixed: every wrapped call stops signals at Metal5 and restores the range.
+     - range printed before, inside and after a wrapped call; trial t5c
+   * - CC-13
+     - minor
+     - The trunk is held from timing repair at global routing, before detailed routing and in the ECO round, but not in the tree stage, whose repair could still put a buffer on a trunk net.
+     - Open. In clean-2 and t5c the trunk nets connect only the trunk buffers, the partitions' clock pins and their antenna diodes.
+     - tap report (an added buffer shows in the tap spread) and ``scripts/htree_layers.py``
+   * - CC-14
+     - serious
+     - With the clk_core tree routed on Metal2 to Metal5 the top's clk registers came 0.05 ns later at the slow corner, and flat timing failed on the TX and RX inputs at the fast corner (trial t5: -0.048 and -0.035 ns), while the top's own view through the partition's timing model read +0.089 ns.
+     - Fixed: the top's ECO round repairs against a hold uncertainty of 0.25 ns at the partitions' clock pins (the SDC's 0.05 ns and 0.2 ns for the gap), in its own session only. Trial t5c: 123 hold buffers, TX +0.163 and RX +0.158 ns flat.
+     - flat hold by class, run clean-3
+
 Cases that were worked and found no fault: the mirrored buffers' pins against
 the TopMetal1 tracks (both columns under a track, 9.12 um apart), the arm's
 Metal2 and Metal4 capacity with signals stopped at Metal5 (about 262 tracks
 for some 150 control wires), the antenna repair at the global-route stage,
 the use of the eco variant in sign-off, the views, the top's merge and the own
-checks, and the port setup budgets with δ.
+checks, and the port setup budgets with δ. For the trunk-only clock routing:
+the refresh of the clock network by a virtual clock, the error paths of the
+wrapped calls (types and arcs are restored before an error is passed on),
+sourcing the file twice, nested calls, the incremental global route, the
+repairs in all three sessions, timing-driven routing options (none are set),
+the names of the trunk and of the repair's cells, and the written database
+and constraints, which keep neither the disabled arcs nor the dont_touch
+marks.

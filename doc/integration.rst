@@ -1,58 +1,81 @@
 Fronthaul latency tester core: integration notes
 ================================================
 
-``fhlt_core`` is a hard block of 3,130 x 2,185.36 um in IHP SG13G2. It holds
-four copies of the partition ``fhlt_port`` around a cross-shaped spine, and
-the chip places it as one macro with its GDS, netlist and the SDC of each
-mode. This draft gives the figures of run clean-1 (run record "Clean build"
-and ``runs/signoff.csv``), and they are to be replaced by those of the
-release run. Where a figure is not in the run records, the command that gives
-it is named and the figure is left out.
+``fhlt_core`` is a hard block of 3,130 x 2,185.36 um in IHP SG13G2, clocked
+at 122.88 MHz with an AXI4-Lite register interface at 61.44 MHz. It holds
+four copies of the partition ``fhlt_port`` around a cross-shaped spine. The
+chip places it as one macro from the views that ``make views`` writes (GDS,
+abstract LEF, Liberty, netlist, SPEF and the SDC of each mode).
+
+Every figure names the run that made it. The top's figures come from trial
+t5c, which routed run clean-2's placed top and clock tree again with the flow
+of this revision (trunk-only clock routing and the top's ECO round) and wrote
+the committed top views. The partition is run clean-2's, and the same
+partition sits under trial t5c.
 
 Outline
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 20
+   :widths: 44 36 20
 
    * - Figure
      - Value
      - Source
    * - Die of ``fhlt_core``
      - 3,130 x 2,185.36 um
-     - README, ``runs/signoff.csv``
+     - abstract LEF
    * - Partition ``fhlt_port``
      - 1,480 x 967.68 um
-     - README, ``runs/signoff.csv``
-   * - ``u_port0``, ``u_port1``
-     - north row, as drawn (R0)
-     - specification, Floorplan
-   * - ``u_port2``, ``u_port3``
-     - south row, mirrored north-south (MX)
-     - specification, Floorplan
+     - abstract LEF
    * - Vertical arm between the partition columns
      - 90 um
-     - README
+     - ``flow/fhlt_core/config.mk``
    * - Horizontal spine between the partition rows
      - 170 um
-     - README
+     - ``flow/fhlt_core/config.mk``
    * - Ring of standard-cell rows at the die edge
      - 40 um
-     - README
+     - ``flow/fhlt_core/config.mk``
 
 The width is 2 x 1,480 + 90 + 2 x 40 um and the height 2 x 967.68 + 170 +
-2 x 40 um. The exact origins of the partitions are in the ``COMPONENTS`` of
-the top's final DEF (``grep ' fhlt_port ' 6_final.def``).
+2 x 40 um. With the partitions' origins below, the channels and the ring
+come out within 0.4 um of these values.
+
+.. list-table:: Partitions in the top (final DEF of clean-2 and t5c)
+   :header-rows: 1
+   :widths: 16 30 20 34
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Place
+   * - ``u_port0``
+     - 40.32, 1,177.68
+     - R0
+     - north, west
+   * - ``u_port1``
+     - 1,610.40, 1,177.68
+     - R0
+     - north, east
+   * - ``u_port2``
+     - 40.32, 40.32
+     - MX (DEF ``FS``)
+     - south, west
+   * - ``u_port3``
+     - 1,610.40, 40.32
+     - MX (DEF ``FS``)
+     - south, east
 
 Pins
 ----
 
-Every signal pin of the top is on the die edge, and the supply pins are the
-TopMetal2 straps. The top has no abstract LEF yet, so its table is generated
-from its final DEF. The partition's table comes from its abstract LEF in
-``build/fhlt_port/views``. Both were generated from run clean-1 and are
-regenerated with the command in their first line.
+Every signal pin of the top is on the die edge, and its supply pins are the
+TopMetal2 straps. Both tables below are generated from the committed
+abstract LEFs in ``views/`` and are regenerated with the command in their
+first line. The pins of a level do not change with routing, and the top's LEF
+of clean-2 and that of t5c are equal.
 
 .. include:: generated/fhlt_core_pins.rst
 
@@ -63,7 +86,7 @@ Neighbours
 
 .. list-table:: Edges of fhlt_core
    :header-rows: 1
-   :widths: 10 40 40
+   :widths: 10 45 45
 
    * - Edge
      - Pins
@@ -78,15 +101,15 @@ Neighbours
      - ``cap_in_n_*`` level with ``u_port0``, ``cap_in_s_*`` level with ``u_port2``
      - the capture engine
    * - east
-     - ``cap_out_n_*`` and ``cap_out_s_*``, mirrored to the inputs
+     - ``cap_out_n_*`` and ``cap_out_s_*``, at the heights of the inputs
      - the next stage of the capture stream
 
-Inside the top each partition has its TX and RX edge toward the die edge and
-its inner edge toward the horizontal arm, because the south row is mirrored.
+The south row is mirrored, so inside the top each partition has its TX and RX
+edge toward the die edge and its inner edge toward the horizontal arm.
 
 .. list-table:: Edges of each fhlt_port, in the partition's own orientation
    :header-rows: 1
-   :widths: 12 24 54
+   :widths: 12 30 58
 
    * - Edge
      - Pins
@@ -95,7 +118,7 @@ its inner edge toward the horizontal arm, because the south row is mirrored.
      - ``txi_*``, ``txo_*``, ``rxi_*``
      - the ring and the die edge (north for ``u_port0`` and ``u_port1``, south for ``u_port2`` and ``u_port3``)
    * - south
-     - ``clk``, reset, port number, time bus, register bus, ``irq_port``, scan
+     - ``clk``, ``rst_n``, ``port_id``, time bus, register bus, ``irq_port``, scan
      - the horizontal arm and its port link
    * - west
      - ``cap_in_*``
@@ -107,198 +130,176 @@ its inner edge toward the horizontal arm, because the south row is mirrored.
 Halos and routing over the block
 --------------------------------
 
-The top routes on Metal1 to TopMetal1 and its grid is on TopMetal2
-(``signoff/fhlt_core.limits.toml``, ``[routing]``). Its signals stop at
-Metal5, and TopMetal1 carries the clock nets that drive only buffers, the
-H-tree trunk among them. TopMetal2 is the last
-metal of the kit, so the chip cannot route over the core and keeps its wires
-and its own grid around it. The core sets no halo of its own toward the chip.
-Its pins sit on the die edge, and its 40 um ring holds a port buffer and an
-antenna diode for each partition pin that faces the die edge.
+The top's abstract LEF obstructs Metal1 to TopMetal2 over the whole outline.
+TopMetal2 is the last metal of the kit, so the chip cannot route over the
+core and keeps its wires and its own grid around it. The core needs no halo
+of its own toward the chip, because its pins sit on the die edge and its
+40 um ring holds a port buffer and an antenna diode for each partition pin
+that faces the die edge.
+
+.. list-table:: Routing layers
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Layers
+   * - top
+     - Signals on Metal2 to Metal5. TopMetal1 for the clock nets that drive only buffers, in practice the H-tree trunk (below). Supply on TopMetal2.
+   * - partition
+     - Signals on Metal2 to Metal5, its grid up to TopMetal1.
+
+The top's limits (``signoff/fhlt_core.limits.toml``) allow signals up to
+TopMetal1, and the flow stops them at Metal5 in every global route
+(``flow/scripts/core_antennas.tcl``), so that TopMetal1 stays free for the
+trunk. In the final DEF of t5c the only nets with wires on TopMetal1 are the
+trunk nets and the ``s_axi_aclk`` port net.
 
 Inside the top the partitions keep a halo of 4 um (``FHLT_MACRO_HALO`` in
-``flow/fhlt_core/config.mk``). Partition signals use Metal1 to Metal5 and
-its grid TopMetal1 (``signoff/fhlt_port.limits.toml``), and its abstract of
-run clean-1 obstructs Metal1 to TopMetal1 over the whole outline. The top
-therefore crosses a partition on TopMetal2 alone, and only with power.
+``flow/fhlt_core/config.mk``). The partition's abstract LEF obstructs Metal1
+to TopMetal1 over its outline, so the top crosses a partition on TopMetal2
+only, and only with power.
 
 Partition budgets
 -----------------
 
 The partition's budgets follow from the top's, with 0.4 ns for the port
 buffer in the ring and up to 40 um of channel, of which 0.11 ns was measured
-at placement (specification, Port budgets). They count from the mean clock arrival at the
-registers, every minimum delay is 0, and the shift mode keeps the same delays
-against its 20 ns clock (``constraints/fhlt_port_*.sdc``). The last column
-gives the flat timing of run clean-1 on the top's ports that these pins
-drive or are driven by.
+at placement (specification, Port budgets). They count from the mean clock
+arrival at the registers, every minimum delay is 0, and the shift mode keeps
+the same delays against its 20 ns clock (``constraints/fhlt_port_*.sdc``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 10 30 22
+   :widths: 30 8 16 46
 
    * - Pins
      - Edge
      - Delay (ns)
      - From the top's budget
-     - Flat slack, clean-1 (ns)
    * - ``txi_*``
      - north
      - input 3.7
      - ``p*_txi_*`` 3.3 + 0.4
-     - hold +0.015 (``p0_txi_data[11]`` into ``u_port0``)
    * - ``rxi_*``
      - north
      - input 3.3
      - ``p*_rxi_*`` 2.9 + 0.4
-     - not recorded
    * - ``txo_*``
      - north
      - output 3.3
      - ``p*_txo_*`` 2.9 + 0.4
-     - +4.035 setup, +0.169 hold at ``p*_txo_*``
    * - ``cap_in_*``
      - west
      - input 4.8
      - ``cap_in_*`` 4.4 + 0.4 at ``u_port0`` and ``u_port2``, and by 3.4 from the neighbour's station at ``u_port1`` and ``u_port3``
-     - not recorded
    * - ``cap_out_*``
      - east
      - output 4.8
      - ``cap_out_*`` 4.4 + 0.4 at ``u_port1`` and ``u_port3``
-     - +2.232 setup, +0.191 hold at ``cap_out_*``
    * - ``rst_n``, ``port_id``, ``tod_*``, ``rb_req``, ``rb_write``, ``rb_addr``, ``rb_wdata``
      - south
      - input 3.0
      - a port link register, its clock to output and up to 800 um of spine (0.96 measured)
-     - not recorded
    * - ``rb_resp``, ``rb_rdata``, ``rb_err``, ``irq_port``
      - south
      - output 3.0
      - into a port link register
-     - not recorded
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - south
      - input and output 3.0
      - as the other inner-edge pins
-     - not recorded
-
-The slack through each pin group is not in the records of clean-1, and
-``scripts/flat_timing.tcl`` does not report it. The file below, saved as
-``pin_groups.tcl`` and run from the project root on the inputs of flat
-timing, gives it for one mode and corner::
-
-   # FLAT_MODE=func FLAT_CORNER=slow sta -no_init -exit pin_groups.tcl
-   rename exit session_exit
-   proc exit {{status 0}} { return -code error "flat_timing.tcl ended with status $status" }
-   catch {source scripts/flat_timing.tcl} message
-   if {$message ne "flat_timing.tcl ended with status 0"} { puts $message; session_exit 1 }
-   foreach group {txi_* rxi_* txo_* cap_in_* cap_out_* rst_n tod_* rb_* irq_port scan_*} {
-     foreach side {max min} {
-       set paths [find_timing_paths -path_delay $side -through [get_pins u_port*/$group]]
-       if {![llength $paths]} { puts "GROUP $group $side no path"; continue }
-       puts [format "GROUP %s %s %.3f" $group $side [get_property [lindex $paths 0] slack]]
-     }
-   }
-   session_exit 0
-
-``exit`` is replaced because the flat script ends its session with it, and
-the file needs the loaded design afterwards.
 
 Top budgets
 -----------
 
 The top's budgets are the requirements' (``signoff/fhlt_core.limits.toml``
 and ``signoff/fhlt_core.toml``). They count from the mean clock arrival at
-the registers (``at_mean_arrival`` in the SDC), every minimum delay is 0, and
-every port is driven by ``sg13g2_buf_4`` and loaded with 10 fF.
+the registers, every minimum delay is 0, and every port is driven by
+``sg13g2_buf_4`` and loaded with 10 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 10 16 18 24
+   :widths: 30 16 34 20
 
    * - Ports
      - Clock
      - Budget (ns)
      - Modes
-     - Slack, clean-1 (ns)
    * - ``p*_txi_*``
      - clk
      - input 3.3
      - func, shift
-     - flat hold +0.015
    * - ``p*_rxi_*``
      - clk
      - input 2.9
      - func, shift
-     - not recorded
    * - ``p*_txo_*``
      - clk
      - output 2.9
      - func, shift
-     - flat +4.035 setup, +0.169 hold
    * - ``cap_in_*``
      - clk
      - input 4.4
      - func, shift
-     - not recorded
    * - ``cap_out_*``
      - clk
      - output 4.4
      - func, shift
-     - flat +2.232 setup, +0.191 hold
    * - ``s_axi_*``, ``irq``
      - aclk
      - input and output 7.3
      - func, shift
-     - not recorded
    * - ``scan_in[8:0]``, ``scan_out[8:0]``
      - clk
      - input and output 4.0
      - func, shift
-     - not recorded
    * - ``scan_in[9]``, ``scan_out[9]``
      - aclk
      - input and output 4.0
      - func, shift
-     - not recorded
    * - ``scan_en``, ``test_mode``
      - clk
      - input 1.0
      - set by case analysis
-     - not recorded
    * - ``rst_n``, ``pps_in``
      - asynchronous
      - at most 4.0 from the pin (``rst_n`` 12.0 in shift)
      - func, shift
-     - not recorded
-
-The worst slack of the top's sign-off run is +0.283 ns setup and +0.098 ns
-hold over every mode and corner (clean-1, ``runs/signoff.csv``). The slack
-per port group comes from the flat session as above, with ``-from
-[get_ports p*_rxi_*]`` (``-to`` for outputs) in place of ``-through``.
 
 ``scan_en`` and ``test_mode`` hold still while a pattern runs, so they take
 1 ns and leave the rest of the cycle to their distribution over the die. The
 bounds on ``rst_n`` and ``pps_in`` count from the ideal clk edge, so they
-hold the pin's own wire and gates alone. In test mode ``rst_n`` drives every
+cover the pin's own wire and gates alone. In test mode ``rst_n`` drives every
 reset directly, which is why it has 12 ns there.
+
+Slack by pin group
+------------------
+
+Flat timing (below) also reports the worst path through each pin group. The
+tables are generated by ``scripts/budget_table.py`` from the ``GROUP`` lines of
+the flat timing logs. ``scan_en`` and ``test_mode`` are constants under case
+analysis in both modes, so they have no timed path, and the asynchronous pins
+have no hold check.
+
+.. TODO clean-3 pin-group slack
+
+.. include:: generated/budgets.rst
 
 Clocking
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 16 32 14 14
+   :widths: 10 16 34 22 18
 
    * - Clock
      - Port
-     - Pin (clean-1)
+     - Pin
      - func (ns)
      - shift (ns)
    * - clk
      - ``clk``
-     - south, Metal4, x = 1,564.80 um, on the arm's centre line
+     - south, Metal4, x = 1,564.80 um, at the centre of the arm
      - 8.138
      - 20.0
    * - aclk
@@ -308,17 +309,19 @@ Clocking
      - 20.0
 
 The H-tree is put in by ``flow/scripts/htree.tcl``, the flow's
-``PRE_CTS_TCL``. It finds the partitions by query, as the four instances
-whose master is ``FHLT_PORT``, and stops unless there are exactly four. The
-arm's x and the spine's y are the midpoints between the inner edges of their
-bounding boxes. The clock pins are the ``clk`` terminals of those instances,
-split west and east of the arm, and the two pins on each side must lie within
-1 um of each other in x. The trunk then runs from a root buffer 2 um above
-the core's south edge north on the arm in equal steps to the spine centre,
-west and east through a buffer halfway to a tap buffer at each pair of clock
-pins, and from each tap in one stub to the partitions above and below it. In
-clean-1 the arm has four nets (``clk_arm1`` to ``clk_arm4``), so the trunk
-has ten buffers.
+``PRE_CTS_TCL``. It finds the partitions by query, as the instances whose
+master is ``FHLT_PORT``, and stops unless there are exactly four. The arm's
+x and the spine's y are the midpoints between the inner edges of their
+bounding boxes. The clock pins are the ``clk`` pins of those instances, split
+west and east of the arm, and the two pins on each side must lie within 1 um
+of each other in x. The trunk runs from a root buffer 2 um above the core's
+south edge north on the arm in equal steps to the spine centre, then west and
+east through a buffer halfway to a tap buffer at each pair of clock pins, and
+from each tap in one stub to the partitions above and below it. Every second
+arm buffer is mirrored, so that each arm net runs straight up one column. With
+this die the arm has four nets (``clk_arm1`` to ``clk_arm4``), and the trunk
+has nine buffers, plus ``htree_core`` beside the spine centre for the top's
+own registers.
 
 .. list-table:: H-tree settings in flow/fhlt_core/config.mk and htree.tcl
    :header-rows: 1
@@ -346,16 +349,31 @@ has ten buffers.
      - ``sg13g2_buf_2``
      - balance chains after the tree (``core_post_cts.tcl``)
 
-The top's own clk registers hang from a buffer beside the spine centre on
-``clk_core``. After the tree, ``flow/scripts/core_post_cts.tcl`` puts a chain
-of ``sg13g2_buf_2`` ahead of ``clk_core`` until the mean arrival at the top's
-clk registers meets the partitions' mean insertion, which it measures on the
-routed partition (``FHLT_PORT_ODB`` and ``FHLT_PORT_SPEF``). A second chain
-below the aclk root brings the aclk registers to the clk sinks that they talk
-to. Inside a partition the tree starts at its ``clk`` pin, with the SRAM
-clock pins taken off early.
+The global router keeps every clock net that drives buffers on Metal5 and
+TopMetal1, so the clk_core and aclk trees used to compete with the arm for
+TopMetal1 tracks. ``flow/scripts/trunk_clocks.tcl`` wraps every call of the
+global router and of the antenna repair in the top's global-routing,
+detailed-routing and ECO sessions. During each call the timing arcs into the
+other two trees are disabled and every clock net off the trunk is typed as a
+signal, so that only the trunk is a clock net and the other trees route on
+Metal2 to Metal5. The
+same file marks the trunk's nets and buffers dont_touch while
+``repair_timing`` and ``repair_design`` run, so timing repair leaves the trunk
+alone. Both are undone when the call returns, so the written database and
+constraints keep neither.
 
-.. list-table:: Clock insertion, clean-1 (scripts/tap_report.tcl)
+The top's clk registers hang from ``htree_core`` on ``clk_core``. After the
+tree, ``flow/scripts/core_post_cts.tcl`` puts a chain of ``sg13g2_buf_2``
+ahead of ``clk_core`` until the mean arrival at the top's clk registers meets
+the partitions' mean insertion, which it measures on the routed partition
+(``FHLT_PORT_ODB`` and ``FHLT_PORT_SPEF``). A second chain below the aclk
+root brings the aclk registers to the clk sinks that they talk to. Inside a
+partition the tree starts at its ``clk`` pin, with the SRAM clock pins taken
+off early.
+
+.. TODO clean-3 tap report and H-tree layers
+
+.. list-table:: Clock insertion, trial t5c (scripts/tap_report.tcl)
    :header-rows: 1
    :widths: 46 14 14 14
 
@@ -365,52 +383,121 @@ clock pins taken off early.
      - fast
    * - Spread of the four tap arrivals
      - 150 ps
-     - 20 ps
-     - 11 ps
+     - 22 ps
+     - 17 ps
    * - Insertion, latest late arrival at any register
      - 4.6 ns
-     - 3.195 ns
-     - 1.432 ns
+     - 3.048 ns
+     - 1.365 ns
    * - Skew within a partition
      - 0.5 ns
-     - 0.267 ns
-     - 0.144 ns
+     - 0.271 ns
+     - 0.146 ns
    * - Skew flat
      - 0.8 ns
-     - 0.489 ns
-     - 0.219 ns
+     - 0.376 ns
+     - 0.163 ns
    * - Mean arrival, partition flip-flops
-     - 
-     - 2.705 to 2.726 ns
-     - not recorded
+     -
+     - 2.681 to 2.703 ns
+     - 1.205 to 1.222 ns
    * - Mean arrival, top clk registers
-     - 
-     - 2.936 ns
-     - not recorded
+     -
+     - 2.857 ns
+     - 1.230 ns
    * - Mean arrival, top aclk registers
-     - 
-     - 2.725 ns
-     - not recorded
+     -
+     - 2.751 ns
+     - 1.156 ns
 
-The tap arrivals themselves and the fast-corner means are printed by the tap
-report, which runs from the project root on the routed top and the SPEF of
-each level's sign-off run::
+The top's clk registers are clocked about 0.17 ns later than the mean of the
+partitions at the slow corner and 0.02 ns at the fast one. The tap report
+times each level at each corner in an openroad session of its own, adds a
+partition flip-flop's latency inside the partition to its tap's arrival, and
+leaves the SRAM clock pins out. A register's arrival is the midpoint of its
+early and late arrivals. The report of trial t5c in full::
+
+   Clock taps at slow (ns)
+     pin                 late     early    middle
+     u_port0            1.162     1.051     1.107
+     u_port1            1.184     1.071     1.127
+     u_port2            1.162     1.051     1.107
+     u_port3            1.185     1.072     1.129
+     spread                 -         -     0.022
+   Register insertion at slow (ns)
+     group          registers       min      mean       max      skew latest late
+     top clk             1438     2.702     2.857     2.903     0.201     3.048
+     top aclk              99     2.746     2.751     2.759     0.013     2.897
+     u_port0             5332     2.527     2.681     2.798     0.271     2.938
+     u_port1             5332     2.548     2.701     2.819     0.271     2.960
+     u_port2             5332     2.527     2.681     2.798     0.271     2.938
+     u_port3             5332     2.549     2.703     2.820     0.271     2.961
+     flat                   -     2.527         -     2.903     0.376     3.048
+
+   Clock taps at fast (ns)
+     pin                 late     early    middle
+     u_port0            0.500     0.452     0.476
+     u_port1            0.516     0.467     0.491
+     u_port2            0.499     0.452     0.476
+     u_port3            0.517     0.468     0.492
+     spread                 -         -     0.017
+   Register insertion at fast (ns)
+     group          registers       min      mean       max      skew latest late
+     top clk             1438     1.155     1.230     1.272     0.117     1.336
+     top aclk              99     1.152     1.156     1.163     0.010     1.221
+     u_port0             5332     1.137     1.205     1.283     0.146     1.348
+     u_port1             5332     1.152     1.221     1.299     0.146     1.364
+     u_port2             5332     1.137     1.205     1.283     0.146     1.347
+     u_port3             5332     1.154     1.222     1.300     0.146     1.365
+     flat                   -     1.137         -     1.300     0.163     1.365
+
+   PASS taps within 0.15 ns, insertion within 4.6 ns, skew within 0.5 ns in a partition and 0.8 ns flat
+
+It runs from the project root on the top after its ECO round and the SPEF
+of each level's extraction by sign-off::
 
    make tap-report
 
-It times each level at each corner in an openroad session of its own, adds a
-partition flip-flop's latency inside the partition to its tap's arrival, and
-leaves the SRAM clock pins out. The exit status is 1 when a limit above is
-missed or a session gives no figure.
+On another layout the script takes the files directly, for example::
+
+   tclsh scripts/tap_report.tcl -odb TOP.odb -spef_slow TOP_slow.spef -spef_fast TOP_fast.spef \
+     -port_odb PORT.odb -port_spef_slow PORT_slow.spef -port_spef_fast PORT_fast.spef
+
+The exit status is 1 when a limit is missed or a session gives no figure.
+
+``scripts/htree_layers.py`` checks that each trunk net has at least 90% of
+its length on its planned layer. On the layout of t5c after the ECO round it
+gave ``PASS``:
+
+.. list-table:: H-tree layers, trial t5c
+   :header-rows: 1
+   :widths: 26 14 20 40
+
+   * - Nets
+     - Length (um)
+     - On the planned layer
+     - Planned layer
+   * - ``clk_arm1`` to ``clk_arm4``
+     - 271 to 274
+     - 98.3 to 99.7%
+     - TopMetal1
+   * - ``clk_spine``
+     - 832
+     - 94.2%
+     - Metal5
+   * - ``clk_west_half``, ``clk_east_half``
+     - 382, 401
+     - 100.0%, 99.6%
+     - Metal5
 
 Power
 -----
 
-The supply pins are in the tables under Pins. The top's are 4 um TopMetal2
-straps at a 40 um pitch, running east-west from x = 4.80 to 3,124.80 um, and
-the chip's grid must reach them on TopMetal2 because no layer is left above
-it. The partition's pins are its TopMetal1 straps, which the top reaches from
-TopMetal2.
+The supply pins are in the tables under Pins. The top's are TopMetal2 straps
+4 um wide at a 40 um pitch (54 for ``VDD`` and 55 for ``VSS``), running east
+to west from x = 4.80 to 3,124.80 um. The chip's grid must reach them on
+TopMetal2, because no layer is left above it. The partition's pins are its
+TopMetal1 straps, which the top reaches from TopMetal2.
 
 .. list-table:: Grids (flow/scripts/core_pdn.tcl and port_pdn.tcl)
    :header-rows: 1
@@ -428,28 +515,30 @@ TopMetal2.
 The static IR drop limit of 2.5% per rail is shared as 1.5% inside a
 partition and 1.0% in the top grid, because the drops of the two levels add.
 
-.. list-table:: Static IR drop, clean-1 (sign-off runs)
+.. list-table:: Static IR drop (sign-off runs)
    :header-rows: 1
-   :widths: 30 20 30
+   :widths: 30 20 50
 
    * - Level
      - Limit
      - Measured
    * - ``fhlt_port``
      - 1.5%
-     - 0.061%
+     - 0.061% (0.73 mV) in run clean-2
    * - ``fhlt_core`` grid
      - 1.0%
-     - 0.331% (3.97 mV)
+     - .. TODO clean-3 IR
+
+       0.332% in run clean-2 (3.98 mV)
 
 The kit's rule TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um
 over more than 50 um of run. No TopMetal2 line of the core is wider than
 5 um, so the rule never applies inside it (``scripts/tm2_spacing.py`` on
-clean-1: ``PASS``, 109 TopMetal2 shapes, none over 5 um wide). A chip grid
-with wider TopMetal2 beside the core must keep the 5 um, and the check runs on
-any GDS::
+clean-2: ``PASS``, 109 TopMetal2 shapes, none over 5 um wide). A chip grid
+with wider TopMetal2 beside the core must keep the 5 um. The check runs on
+any GDS, with a Python that has KLayout's ``klayout.db``::
 
-   python3 scripts/tm2_spacing.py build/fhlt_core/results/ihp-sg13g2/fhlt_core/eco/6_final.gds fhlt_core
+   python3 scripts/tm2_spacing.py build/views/fhlt_core/fhlt_core.gds fhlt_core
 
 Resets and modes
 ----------------
@@ -498,13 +587,15 @@ any order (specification, Resets).
      - ``constraints/fhlt_port_shift.sdc``
 
 The implementation flow uses ``constraints/*_flow.sdc``, which leave the two
-pins free so that the flow also repairs the shift paths. The chip should time
-the core with the func and shift files.
+pins free so that the flow also repairs the shift paths. The chip should
+time the core in the func and shift modes, with the SDC views of those modes
+(Views).
 
 Scan is full scan with clock gating. The clock gates' test enable is
 ``scan_en``, so all clocks run in shift, and the SRAMs are not in the chains.
+The chains are stitched by location in the flow.
 
-.. list-table:: Scan chains, clean-1 (scripts/scan_shift.sh on the routed top)
+.. list-table:: Scan chains, run clean-2 (scripts/scan_shift.sh on the routed top)
    :header-rows: 1
    :widths: 28 26 12 14
 
@@ -534,104 +625,236 @@ All 22,865 scan flops shifted through the ten chains of the routed top.
 Flat timing
 -----------
 
-Flat timing reads both levels' final netlists, with the SPEF of each level's
-last sign-off run, and times every mode at both corners, one sta session each.
-It runs from the project root::
+Flat timing reads the final netlists of both levels with the SPEF of each,
+and times every mode at both corners, one sta session each and all four side
+by side. It runs from the project root::
 
    make flat-timing
 
-which is ``sta -no_init -exit scripts/flat_timing.tcl``. The logs go to
-``build/flat_timing/fhlt_core/<mode>_<corner>.log``, and each holds ``RESULT``
-lines for the worst path and for the paths to ``cap_out_*`` and
-``p*_txo_*``. ``FLAT_NETLIST_<level>`` and ``FLAT_PARASITICS_<level>`` point
-at other inputs, and ``FLAT_TOP=fhlt_port`` times the partition alone. A SPEF
-older than its netlist stops the session, and any negative slack or failed
-session makes the exit status 1.
+which is ``sta -no_init -exit scripts/flat_timing.tcl`` followed by
+``scripts/budget_table.py``, which writes the pin-group tables to
+``build/flat_timing/budgets.rst`` under the run name in ``RUN_NAME``. By
+default the inputs are each level's netlist after its ECO round
+(``build/LEVEL/results/ihp-sg13g2/LEVEL/eco/6_final.v``), sign-off's
+extraction of that layout (``build/signoff/LEVEL_eco/parasitics``), the kit's
+and the SRAM's Liberty at each corner from ``FLOW_HOME`` and ``PDK_ROOT``, and
+``constraints/fhlt_core_MODE.sdc``. These settings change them:
 
-.. list-table:: Flat timing, clean-1
+.. list-table::
    :header-rows: 1
-   :widths: 16 22 22 20 20
+   :widths: 34 66
+
+   * - Variable
+     - Use
+   * - ``FLAT_NETLIST_fhlt_core``, ``FLAT_NETLIST_fhlt_port``
+     - netlist of the level
+   * - ``FLAT_PARASITICS_fhlt_core``, ``FLAT_PARASITICS_fhlt_port``
+     - folder with the level's ``slow_1p08V_125C.spef`` and ``fast_1p32V_m40C.spef``
+   * - ``FLAT_TOP=fhlt_port``
+     - times the partition alone
+   * - ``FLAT_OUT``
+     - folder of the logs, ``build/flat_timing/fhlt_core`` unless set
+   * - ``FLAT_MODE``, ``FLAT_CORNER``
+     - one session in the foreground, for example ``func`` and ``fast``
+   * - ``PDK_ROOT``, ``FLOW_HOME``
+     - kit and flow, ``FLOW_HOME`` is ``/opt/orfs/flow`` unless set
+
+On the hand-off views the SPEF files are named by corner, so each level gets a
+folder of links with sign-off's names::
+
+   for level in fhlt_core fhlt_port; do
+     mkdir -p build/flat_views/$level
+     ln -sf $PWD/build/views/$level/${level}_slow.spef build/flat_views/$level/slow_1p08V_125C.spef
+     ln -sf $PWD/build/views/$level/${level}_fast.spef build/flat_views/$level/fast_1p32V_m40C.spef
+   done
+   PDK_ROOT=/opt/pdk \
+   FLAT_NETLIST_fhlt_core=build/views/fhlt_core/fhlt_core.v FLAT_PARASITICS_fhlt_core=build/flat_views/fhlt_core \
+   FLAT_NETLIST_fhlt_port=build/views/fhlt_port/fhlt_port.v FLAT_PARASITICS_fhlt_port=build/flat_views/fhlt_port \
+   FLAT_OUT=build/flat_views/logs sta -no_init -exit scripts/flat_timing.tcl
+
+Each log (``MODE_CORNER.log``) holds ``RESULT`` lines for the worst path and
+the paths to ``cap_out_*`` and ``p*_txo_*``, ``HOLD_WORST`` lines for the 20
+worst hold endpoints, a ``HOLD_CLASS`` line for each hold class and a
+``GROUP`` line for each pin group and check. A SPEF older than its netlist
+stops the session. Any negative slack, failed session, or missing class or
+group line makes the exit status 1.
+
+.. TODO clean-3 flat timing and hold classes
+
+.. list-table:: Flat timing, trial t5c
+   :header-rows: 1
+   :widths: 14 14 24 24 24
 
    * - Mode
+     - Corner
      - Setup WNS (ns)
      - Hold WNS (ns)
-     - ``cap_out_*``
-     - ``p*_txo_*``
+     - TNS (ns)
    * - func
-     - +0.283
-     - +0.015 (fast)
-     - +2.232 / +0.191
-     - +4.035 / +0.169
+     - slow
+     - +0.385
+     - +0.255
+     - 0
+   * - func
+     - fast
+     - +1.044
+     - +0.059
+     - 0
    * - shift
-     - +3.220
-     - +0.015
-     - not recorded
-     - not recorded
+     - slow
+     - +3.272
+     - +0.255
+     - 0
+   * - shift
+     - fast
+     - +3.739
+     - +0.059
+     - 0
 
-The figures of each corner are in the ``RESULT`` lines of the logs and are
-not in the records of clean-1. The known classes of risk are these:
+The worst setup path is inside ``u_port1`` (``u_regs``), at the
+partition's own sign-off figure (+0.385 ns, clean-2). The worst hold is a scan
+path at the fast corner. The worst hold of each class is below. The shift mode
+gives the same slack for every class, and the endpoint counts are those of
+func at the slow corner.
 
-- TX inputs into a partition. The worst flat hold (+0.015 ns) is
-  ``p0_txi_data[11]`` into ``u_port0``, 14 ps below the partition's own
-  sign-off figure, because the flat session counts the input delay from its
-  own mean clock arrival.
-- Reset recovery inside a partition from the registered reset copy of its
-  port link, which was the worst setup path of run core-10 (run record
-  "fhlt_core: first full sign-off runs of the top").
-- The station-to-station path across the arm, which takes about 6.5 of the
-  7.89 ns that a cycle leaves (specification, Port budgets).
-- The top's own clk registers, which come out 0.22 ns after the partitions'
-  mean insertion at the slow corner (see Clocking).
-- The AXI4-Lite reset gate. ``s_axi_aresetn`` gates the slave's READY and
-  VALID outputs on a path without a register (``signoff/fhlt_core.toml``,
-  crossings), so the input and output budgets of 7.3 ns each meet on one path
-  of the 16.276 ns aclk period.
-- Drivers without parasitics. On core-10 the session found 2,632 of them
-  (the partitions' unconnected clock dummy loads and unused SRAM B outputs)
-  and 168 partly annotated ones at the partition boundaries, so their nets
-  are timed without wire load.
+.. list-table:: Flat hold by class, trial t5c
+   :header-rows: 1
+   :widths: 22 12 11 11 44
+
+   * - Class
+     - Endpoints
+     - slow (ns)
+     - fast (ns)
+     - Worst endpoint at the fast corner
+   * - scan
+     - 22,875
+     - +0.255
+     - +0.059
+     - ``u_port0/u_stats/u_seq/check_distance[2]/SCD``
+   * - other
+     - 22,526
+     - +0.356
+     - +0.100
+     - ``u_axi/req_wdata[28]/D``
+   * - port links (port registers)
+     - 21,252
+     - +0.445
+     - +0.144
+     - ``u_link0/rdata[23]/D``
+   * - RX inputs
+     - 264
+     - +0.496
+     - +0.158
+     - ``u_port1/u_rx/word[57]/D``
+   * - TX inputs
+     - 264
+     - +0.538
+     - +0.163
+     - ``u_port1/u_tx/stage1_data[44]/D``
+   * - pass-through stations
+     - 1,384
+     - +0.624
+     - +0.188
+     - ``u_port1/u_station/cap_out_data[102]/D``
+   * - time bus
+     - 1,056
+     - +0.619
+     - +0.201
+     - ``u_link2/port_tod_ns[61]/D``
+
+The requirements name three classes of known risk. The time bus and the port
+registers (port links) between the spine and the partitions pass with at
+least +0.144 ns of hold, and the pass-through stations across the channel
+with +0.188 ns. The path from a station to its neighbour's across the arm was
+planned at about 6.5 of the 7.89 ns that a cycle leaves (specification, Port
+budgets). The capture pins have the least setup slack of the partition's
+functional pins in the pin-group table, +1.427 ns on ``cap_in_*`` and
++2.084 ns on ``cap_out_*``.
+
+The partition's timing model reads the hold of the paths into a partition
+about 0.14 ns better than flat timing does (trial t5: +0.089 ns against
+-0.048 ns on the TX inputs at the fast corner). The top's ECO round
+(``flow/scripts/eco.tcl``) therefore sets a hold uncertainty of 0.25 ns at the
+four partitions' clock pins in its own session, the SDC's 0.05 ns and 0.2 ns
+for that gap, and repairs the paths into the partitions against it. The
+written constraints keep the SDC's 0.05 ns, and in trial t5c the round added
+123 hold cells and took the TX inputs to +0.163 ns flat.
+
+Two more points matter to the chip. ``s_axi_aresetn`` gates the slave's READY
+and VALID outputs on a path without a register (``signoff/fhlt_core.toml``,
+crossings), so the input and output budgets of 7.3 ns each meet on one path
+of the 16.276 ns aclk period. It is the top's thinnest port group, +0.405 ns
+from ``s_axi_aresetn`` to ``s_axi_arready`` at the slow corner. And the flat
+sessions of t5c found 2,368 drivers without parasitics and 181 partly
+annotated ones, whose nets are timed without wire load.
 
 Hold buffers
 ------------
 
 ``scripts/hold_buffers.tcl`` gives the share of hold-repair cells (instances
 named ``hold<N>``) in the standard-cell area of a database, without macros
-and fill. It fails above ``HOLD_LIMIT_PCT``, 8% unless set::
+and fill. It fails above ``HOLD_LIMIT_PCT``, 8% unless set. ``make
+hold-buffers`` runs it on both levels after their ECO round::
 
    HOLD_ODB=build/fhlt_port/results/ihp-sg13g2/fhlt_port/eco/6_final.odb openroad -no_init -exit scripts/hold_buffers.tcl
    HOLD_ODB=build/fhlt_core/results/ihp-sg13g2/fhlt_core/eco/6_final.odb openroad -no_init -exit scripts/hold_buffers.tcl
 
-.. list-table:: Hold-buffer share, clean-1
+.. TODO clean-3 hold buffers
+
+.. list-table:: Hold-buffer share
    :header-rows: 1
-   :widths: 30 20 30
+   :widths: 20 12 68
 
    * - Level
      - Limit
      - Share
    * - ``fhlt_port``
      - 8%
-     - 0.31% (123 cells)
+     - 0.31% in run clean-2 (123 cells, 2,008.5 of 653,706.5 um2)
    * - ``fhlt_core``
      - 8%
-     - 0.03% (4 cells)
+     - 0.02% in run clean-2 (2 cells, 32.7 of 191,531.7 um2)
 
-Open items
-----------
-
-``signoff/pending`` is the authority, and the README gives the figures of the
-latest run. Two items touch the chip. The H-tree arm is not yet on
-TopMetal1 in every build (in run clean-2 ``clk_arm4`` has 64.4% of its length
-there), which does not change the tap spread. The hold of the TX and RX
-inputs at the fast corner depends on how much later the top's own registers
-are clocked than the partitions (run record "Closure").
+The top of clean-2 had no hold uncertainty at the partitions' clock pins in
+its ECO round. The round of trial t5c with that uncertainty added 123 cells.
 
 Views
 -----
 
-A folder of views carries ``MANIFEST.txt`` with the size and sha256 of every
-file, the revision and the run name::
+``make views`` builds the hand-off views of both levels in
+``build/views/LEVEL`` from the layout after the ECO round (the ``handoff``
+target of ``flow/orfs.mk``, after each level's ``views`` target):
 
-   VIEWS_RUN=clean-1 python3 scripts/views_manifest.py build/views
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
 
-The pin tables give the first 16 digits of the sha256 of the LEF or DEF they
-were read from, so a table can be matched to its views.
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the final GDS
+   * - ``LEVEL.lef``
+     - abstract LEF
+   * - ``LEVEL.v``
+     - final netlist
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of each corner, written one corner a session and without the ports' driving cell
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - sign-off's extraction of each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as timing reads them on the slow corner's extraction
+
+The port delays of the SDC views count from the clock pin of a register at
+the mean arrival (``-reference_pin``), so they are read with the level's
+netlist. The top's models are written through the partition's, so their
+hold into a partition is the model's figure, and flat timing is the check
+for it. ``scripts/views_manifest.py`` then writes ``build/views/MANIFEST.txt``
+with the size and sha256 of every file, the revision and the run named by
+``RUN_NAME``.
+
+The text views carry a first line that names their generator. The LEF,
+Liberty and SDC of both levels and the top's netlist are committed in
+``views/`` (the partition's netlist of 5.6 MB stays built). Sign-off's
+rebuilt check compares each committed view with the fresh build in
+``build/views``. The committed top views are those of trial t5c, and the
+partition's those of run clean-2.

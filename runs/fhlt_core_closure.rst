@@ -101,10 +101,90 @@ the trunk, and the router has no layer range of its own for a net. Trial h4 kept
 of the two trunk columns between the arm buffers (placement blockages
 18.6 um wide); ``clk_arm4`` then had only 25.4% on TopMetal1, since eight
 nets of the clk_core tree still crossed the columns on TopMetal1 near the
-centre. What is
-left is to draw the arm's TopMetal1 wires and their via stacks as fixed
-routes before global routing, so that the router plans around them, and to
-hand them back to the net's wiring after detailed routing.
+centre. The
+fix that held is in the next section.
+
+Only the trunk as a clock net in global routing
+-----------------------------------------------
+
+The router has no layer range of its own for a net, but it takes its clock
+nets from the timing graph at every call (every net that a clock reaches is
+typed CLOCK) and keeps the type that the tree builder stored. A constant at
+the clk_core root did not change that: the router still found 337 clock
+nets, because the graph's clock network is kept until a clock changes.
+``flow/scripts/trunk_clocks.tcl`` now wraps each global route and antenna
+repair at the top. For the call, the arcs of ``htree_core`` and of the aclk
+root buffer are disabled, a virtual clock is made and deleted to renew the
+clock network, and every clock net off the trunk is typed as a signal. On
+clean-2's tree stage the router then found 11 clock nets (the ten trunk nets
+and the ``s_axi_aclk`` port net), and TopMetal1 held 190 units of demand in
+place of 1,186.
+
+Trial t5 routed clean-2's placed top and tree again with that change, in two
+routes. In the first, every arm net was on TopMetal1 (98.3 to 99.7%), but
+``clk_spine`` came out 34 um long: the repair at global routing had put a
+rebuffer cell ahead of each middle buffer, which delayed every partition's
+clock, and the hold repair then added 72 buffers on the TX inputs. The
+trunk's nets and buffers are now dont_touch while a repair runs (only then,
+since the antenna repair may still need a diode on them), and the second
+route had them so. The design review of this change (CC-11 to CC-14) also
+found that the detailed router's session leaves the signal range open to
+TopMetal1 in the database, so each wrapped call now stops signals at Metal5
+and restores the range afterwards.
+
+With the clk_core tree on Metal2 to Metal5 in place of TopMetal1, the top's
+clk registers came 0.05 ns later at the slow corner, and flat timing failed
+on the TX and RX inputs at the fast corner (-0.048 and -0.035 ns after t5's
+second route and its ECO round). The top's ECO round read the same TX paths at
++0.089 ns through the partition's timing model, so it had nothing to repair.
+The gap, 0.14 ns, is between the model's hold checks and the flat netlist.
+``eco.tcl`` can now set a hold uncertainty at the partitions' clock pins for
+its own session (``ECO_PARTITION_HOLD_UNCERTAINTY``), and the top's round uses
+0.25 ns: the SDC's 0.05 ns and 0.2 ns for the gap. The written constraints
+keep the SDC's value.
+
+Trial t5c had both changes (top from clean-2's tree stage, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - clean-2
+     - t5, second route
+     - t5c
+   * - ``clk_arm1`` to ``clk_arm4`` on TopMetal1
+     - 98.3 to 99.5%, 64.4%
+     - 98.3 to 99.7%
+     - 98.3 to 99.7%
+   * - Spine nets on Metal5
+     - 95.9 to 100%
+     - 94.2 to 100% (61.8% in the first route, ``clk_spine`` cut by a rebuffer)
+     - 94.2 to 100%
+   * - Tap spread, slow / fast
+     - 3 / 3 ps
+     - 22 / 17 ps
+     - 22 / 17 ps
+   * - Top clk registers after the partitions' mean, slow / fast
+     - 0.113 / 0.010 ns
+     - 0.165 / 0.017 ns
+     - 0.165 / 0.017 ns
+   * - Hold buffers added by the top's ECO round
+     - none
+     - none
+     - 123
+   * - Flat hold, TX / RX inputs, fast
+     - +0.014 / +0.027 ns
+     - -0.048 / -0.035 ns
+     - +0.163 / +0.158 ns
+   * - Flat setup, func, slow
+     - +0.385 ns
+     - +0.385 ns
+     - +0.385 ns
+
+The tap spread grew to 22 ps because the trunk's spine now has 22 um of
+TopMetal1 and 23 um of Metal4 on ``clk_spine``, still under the 150 ps limit.
+The committed top views are t5c's.
 
 Clock balance of the top's registers
 ------------------------------------

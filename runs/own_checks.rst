@@ -103,6 +103,19 @@ scratch folders and are not kept.
      - a report database without the deck's last rule, a marker in another
        cell (the partition's report given to the top), and SPEF files older
        than the database: the round stops with an error each
+   * - ``scripts/flat_timing.tcl``, pin groups, and ``scripts/budget_table.py``
+     - both levels of run clean-2: 36 ``GROUP`` lines a session, TX inputs
+       +0.014 ns hold and ``cap_out_*`` +2.223 ns setup, as the summary gives
+       them; the table script writes both tables
+     - a session log with one group line removed, a missing log, a slack
+       written as ``0.4x1`` and no run name: exit 1 each; a pattern that
+       matches no pin stops the session with ``FAIL``
+   * - ``flow/scripts/trunk_clocks.tcl``
+     - tree stage of run clean-2: the global router found 11 clock nets in
+       place of 337, and TopMetal1 held 190 units of demand in place of
+       1,186; the clocks at ``htree_core/X`` and the signal range (Metal2 to
+       TopMetal1) are back after each call
+     - not a check: ``scripts/htree_layers.py`` judges its result
 
 The four-state run takes about 6 minutes, most of it in Icarus's compilation
 of the netlist. On the routed netlists the scan shift run takes about 8
