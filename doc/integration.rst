@@ -7,11 +7,12 @@ four copies of the partition ``fhlt_port`` around a cross-shaped spine. The
 chip places it as one macro from the views that ``make views`` writes (GDS,
 abstract LEF, Liberty, netlist, SPEF and the SDC of each mode).
 
-Every figure names the run that made it. The top's figures come from trial
-t5c, which routed run clean-2's placed top and clock tree again with the flow
-of this revision (trunk-only clock routing and the top's ECO round) and wrote
-the committed top views. The partition is run clean-2's, and the same
-partition sits under trial t5c.
+Every figure names the run that made it. The figures are those of run
+clean-3, the release run (``make signoff`` in a fresh clone at revision
+12575fb). Its layouts are equal to those of earlier runs: the partition's
+final DEF to run clean-2's, and the top's final DEF to trial t5c's, which
+wrote the committed top views. A figure that clean-3 did not measure names
+its own run.
 
 Outline
 -------
@@ -43,7 +44,7 @@ The width is 2 x 1,480 + 90 + 2 x 40 um and the height 2 x 967.68 + 170 +
 2 x 40 um. With the partitions' origins below, the channels and the ring
 come out within 0.4 um of these values.
 
-.. list-table:: Partitions in the top (final DEF of clean-2 and t5c)
+.. list-table:: Partitions in the top (final DEF of clean-3)
    :header-rows: 1
    :widths: 16 30 20 34
 
@@ -75,7 +76,7 @@ Every signal pin of the top is on the die edge, and its supply pins are the
 TopMetal2 straps. Both tables below are generated from the committed
 abstract LEFs in ``views/`` and are regenerated with the command in their
 first line. The pins of a level do not change with routing, and the top's LEF
-of clean-2 and that of t5c are equal.
+of clean-2 and that of clean-3 are equal.
 
 .. include:: generated/fhlt_core_pins.rst
 
@@ -151,7 +152,7 @@ that faces the die edge.
 The top's limits (``signoff/fhlt_core.limits.toml``) allow signals up to
 TopMetal1, and the flow stops them at Metal5 in every global route
 (``flow/scripts/core_antennas.tcl``), so that TopMetal1 stays free for the
-trunk. In the final DEF of t5c the only nets with wires on TopMetal1 are the
+trunk. In the final DEF of clean-3 the only nets with wires on TopMetal1 are the
 trunk nets and the ``s_axi_aclk`` port net.
 
 Inside the top the partitions keep a halo of 4 um (``FHLT_MACRO_HALO`` in
@@ -281,8 +282,6 @@ the flat timing logs. ``scan_en`` and ``test_mode`` are constants under case
 analysis in both modes, so they have no timed path, and the asynchronous pins
 have no hold check.
 
-.. TODO clean-3 pin-group slack
-
 .. include:: generated/budgets.rst
 
 Clocking
@@ -371,9 +370,7 @@ root brings the aclk registers to the clk sinks that they talk to. Inside a
 partition the tree starts at its ``clk`` pin, with the SRAM clock pins taken
 off early.
 
-.. TODO clean-3 tap report and H-tree layers
-
-.. list-table:: Clock insertion, trial t5c (scripts/tap_report.tcl)
+.. list-table:: Clock insertion, run clean-3 (scripts/tap_report.tcl)
    :header-rows: 1
    :widths: 46 14 14 14
 
@@ -415,7 +412,7 @@ partitions at the slow corner and 0.02 ns at the fast one. The tap report
 times each level at each corner in an openroad session of its own, adds a
 partition flip-flop's latency inside the partition to its tap's arrival, and
 leaves the SRAM clock pins out. A register's arrival is the midpoint of its
-early and late arrivals. The report of trial t5c in full::
+early and late arrivals. The report of run clean-3 in full::
 
    Clock taps at slow (ns)
      pin                 late     early    middle
@@ -466,10 +463,10 @@ On another layout the script takes the files directly, for example::
 The exit status is 1 when a limit is missed or a session gives no figure.
 
 ``scripts/htree_layers.py`` checks that each trunk net has at least 90% of
-its length on its planned layer. On the layout of t5c after the ECO round it
+its length on its planned layer. On the layout of clean-3 after the ECO round it
 gave ``PASS``:
 
-.. list-table:: H-tree layers, trial t5c
+.. list-table:: H-tree layers, run clean-3
    :header-rows: 1
    :widths: 26 14 20 40
 
@@ -524,17 +521,15 @@ partition and 1.0% in the top grid, because the drops of the two levels add.
      - Measured
    * - ``fhlt_port``
      - 1.5%
-     - 0.061% (0.73 mV) in run clean-2
+     - 0.061% (0.73 mV) in run clean-3
    * - ``fhlt_core`` grid
      - 1.0%
-     - .. TODO clean-3 IR
-
-       0.332% in run clean-2 (3.98 mV)
+     - 0.375% (4.50 mV) in run clean-3
 
 The kit's rule TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um
 over more than 50 um of run. No TopMetal2 line of the core is wider than
 5 um, so the rule never applies inside it (``scripts/tm2_spacing.py`` on
-clean-2: ``PASS``, 109 TopMetal2 shapes, none over 5 um wide). A chip grid
+clean-3: ``PASS``, 109 TopMetal2 shapes, none over 5 um wide). A chip grid
 with wider TopMetal2 beside the core must keep the 5 um. The check runs on
 any GDS, with a Python that has KLayout's ``klayout.db``::
 
@@ -595,7 +590,7 @@ Scan is full scan with clock gating. The clock gates' test enable is
 ``scan_en``, so all clocks run in shift, and the SRAMs are not in the chains.
 The chains are stitched by location in the flow.
 
-.. list-table:: Scan chains, run clean-2 (scripts/scan_shift.sh on the routed top)
+.. list-table:: Scan chains, run clean-3 (scripts/scan_shift.sh on the routed top)
    :header-rows: 1
    :widths: 28 26 12 14
 
@@ -679,9 +674,7 @@ worst hold endpoints, a ``HOLD_CLASS`` line for each hold class and a
 stops the session. Any negative slack, failed session, or missing class or
 group line makes the exit status 1.
 
-.. TODO clean-3 flat timing and hold classes
-
-.. list-table:: Flat timing, trial t5c
+.. list-table:: Flat timing, run clean-3
    :header-rows: 1
    :widths: 14 14 24 24 24
 
@@ -712,12 +705,12 @@ group line makes the exit status 1.
      - 0
 
 The worst setup path is inside ``u_port1`` (``u_regs``), at the
-partition's own sign-off figure (+0.385 ns, clean-2). The worst hold is a scan
+partition's own sign-off figure (+0.385 ns, clean-3). The worst hold is a scan
 path at the fast corner. The worst hold of each class is below. The shift mode
 gives the same slack for every class, and the endpoint counts are those of
 func at the slow corner.
 
-.. list-table:: Flat hold by class, trial t5c
+.. list-table:: Flat hold by class, run clean-3
    :header-rows: 1
    :widths: 22 12 11 11 44
 
@@ -777,7 +770,7 @@ about 0.14 ns better than flat timing does (trial t5: +0.089 ns against
 (``flow/scripts/eco.tcl``) therefore sets a hold uncertainty of 0.25 ns at the
 four partitions' clock pins in its own session, the SDC's 0.05 ns and 0.2 ns
 for that gap, and repairs the paths into the partitions against it. The
-written constraints keep the SDC's 0.05 ns, and in trial t5c the round added
+written constraints keep the SDC's 0.05 ns, and in run clean-3 the round added
 123 hold cells and took the TX inputs to +0.163 ns flat.
 
 Two more points matter to the chip. ``s_axi_aresetn`` gates the slave's READY
@@ -785,8 +778,14 @@ and VALID outputs on a path without a register (``signoff/fhlt_core.toml``,
 crossings), so the input and output budgets of 7.3 ns each meet on one path
 of the 16.276 ns aclk period. It is the top's thinnest port group, +0.405 ns
 from ``s_axi_aresetn`` to ``s_axi_arready`` at the slow corner. And the flat
-sessions of t5c found 2,368 drivers without parasitics and 181 partly
-annotated ones, whose nets are timed without wire load.
+sessions of clean-3 found 2,368 drivers without parasitics and 181 partly
+annotated ones. Of the first, 2,102 are the tree builder's dummy clock loads,
+whose outputs drive nothing, and 256 are SRAM data outputs inside the
+partitions. The second are nets that cross a partition's edge, the clock
+stubs among them, whose part inside the partition has no parasitics in the
+flat session. Those wires are timed without their load there, so flat timing
+is slightly optimistic on them; the partition's own sign-off times them with
+its extraction.
 
 Hold buffers
 ------------
@@ -799,8 +798,6 @@ hold-buffers`` runs it on both levels after their ECO round::
    HOLD_ODB=build/fhlt_port/results/ihp-sg13g2/fhlt_port/eco/6_final.odb openroad -no_init -exit scripts/hold_buffers.tcl
    HOLD_ODB=build/fhlt_core/results/ihp-sg13g2/fhlt_core/eco/6_final.odb openroad -no_init -exit scripts/hold_buffers.tcl
 
-.. TODO clean-3 hold buffers
-
 .. list-table:: Hold-buffer share
    :header-rows: 1
    :widths: 20 12 68
@@ -810,13 +807,14 @@ hold-buffers`` runs it on both levels after their ECO round::
      - Share
    * - ``fhlt_port``
      - 8%
-     - 0.31% in run clean-2 (123 cells, 2,008.5 of 653,706.5 um2)
+     - 0.31% in run clean-3 (123 cells, 2,008.5 of 653,706.5 um2)
    * - ``fhlt_core``
      - 8%
-     - 0.02% in run clean-2 (2 cells, 32.7 of 191,531.7 um2)
+     - 1.05% in run clean-3 (125 cells, 2,041.2 of 193,571.1 um2)
 
-The top of clean-2 had no hold uncertainty at the partitions' clock pins in
-its ECO round. The round of trial t5c with that uncertainty added 123 cells.
+Of the top's 125 hold cells, 123 come from its ECO round, which repairs the
+paths into the partitions against a hold uncertainty of 0.25 ns at their
+clock pins. Run clean-2, without that uncertainty, had 2 (0.02%).
 
 Views
 -----
@@ -856,5 +854,5 @@ The text views carry a first line that names their generator. The LEF,
 Liberty and SDC of both levels and the top's netlist are committed in
 ``views/`` (the partition's netlist of 5.6 MB stays built). Sign-off's
 rebuilt check compares each committed view with the fresh build in
-``build/views``. The committed top views are those of trial t5c, and the
-partition's those of run clean-2.
+``build/views``. The committed top views were written by trial t5c and the
+partition's by run clean-2, and run clean-3's build equals them.

@@ -3,7 +3,8 @@ Runs
 
 One row per run that reached a stage worth recording. ``signoff.csv`` beside
 this file is written by ``make signoff RECORD=--record`` and holds the
-figures of both levels' sign-off runs in run clean-2. Timing is at the slow
+figures of both levels' sign-off runs in run clean-2, which run clean-3
+repeats within 2%. Timing is at the slow
 corner (setup) and the fast corner (hold), from the flow's own reports at the
 stage named. Hold before the clock tree is taken with ideal clocks and is not
 repaired yet. Area is the standard-cell area without the SRAMs.
@@ -260,6 +261,30 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 191,532
+   * - fhlt_core t5c (clean-2's tree stage routed again: trunk-only clock nets, ECO hold into the partitions)
+     - GDS
+     - +0.446 (ECO round, flow extraction)
+     - 0
+     - +0.013 with 0.25 ns at the partition clock pins
+     - 0
+     - 0
+     - 193,571
+   * - fhlt_port clean-3 (make signoff in a fresh clone, release 1.0)
+     - GDS, SIGNOFF PASS
+     - sign-off +0.385
+     - 0
+     - sign-off +0.029
+     - 0
+     - 0
+     - 653,707
+   * - fhlt_core clean-3 (make signoff in a fresh clone, release 1.0)
+     - GDS, SIGNOFF PASS
+     - sign-off +0.392
+     - 0
+     - sign-off +0.100
+     - 0
+     - 0
+     - 193,571
 
 From the clock tree on, the figures come from a session of our own on the
 stage's database with both corners loaded, with placement or global-route
