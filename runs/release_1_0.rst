@@ -136,6 +136,39 @@ The own checks of clean-3, run by ``make signoff`` beside the top's sign-off:
    * - ``scripts/antenna_strict.sh``
      - 0 gates marked at either level (640 s for the partition, 981 s for the top, 2 threads each)
 
+The 20 worst flat hold endpoints are all scan paths inside the partitions,
+in both modes and at both corners: +0.059 to +0.070 ns at the fast corner
+and +0.255 to +0.279 ns at the slow one, the same list in func and shift.
+With the top's ECO round the TX and RX inputs left the list (+0.163 and
++0.158 ns). Fast corner, func (``HOLD_WORST`` lines, flip-flop suffixes left
+out)::
+
+   1 +0.059 scan  u_port0/u_stats/u_seq/check_distance[2]/SCD
+   2 +0.059 scan  u_port2/u_stats/u_seq/check_distance[2]/SCD
+   3 +0.062 scan  u_port3/u_stats/u_seq/check_distance[2]/SCD
+   4 +0.062 scan  u_port1/u_stats/u_seq/check_distance[2]/SCD
+   5 +0.064 scan  u_port0/u_stats/u_stats/update_missing[9]/SCD
+   6 +0.064 scan  u_port2/u_stats/u_stats/update_missing[9]/SCD
+   7 +0.067 scan  u_port0/u_stats/u_stats/update_gap/SCD
+   8 +0.067 scan  u_port2/u_stats/u_stats/update_gap/SCD
+   9 +0.067 scan  u_port0/u_stats/u_checker/crc_errors[25]/SCD
+   10 +0.067 scan  u_port2/u_stats/u_checker/crc_errors[25]/SCD
+   11 +0.067 scan  u_port3/u_stats/u_stats/update_missing[9]/SCD
+   12 +0.067 scan  u_port1/u_stats/u_stats/update_missing[9]/SCD
+   13 +0.070 scan  u_port3/u_stats/u_stats/update_gap/SCD
+   14 +0.070 scan  u_port3/u_stats/u_checker/crc_errors[25]/SCD
+   15 +0.070 scan  u_port1/u_stats/u_stats/update_gap/SCD
+   16 +0.070 scan  u_port1/u_stats/u_checker/crc_errors[25]/SCD
+   17 +0.070 scan  u_port0/u_stats/u_checker/crc_errors[29]/SCD
+   18 +0.070 scan  u_port2/u_stats/u_checker/crc_errors[29]/SCD
+   19 +0.070 scan  u_port1/u_stats/u_stats/g_stats[1].stats_q[228]/SCD
+   20 +0.070 scan  u_port3/u_stats/u_stats/g_stats[1].stats_q[228]/SCD
+
+Each class at its worst, fast corner, both modes (ns): scan +0.059, other
+(the top's AXI4-Lite slave) +0.100, port links +0.144, RX inputs +0.158, TX
+inputs +0.163, pass-through stations +0.188, time bus +0.201. At the slow
+corner every class is at +0.255 ns or more.
+
 The views' manifest (``build/views/MANIFEST.txt``) names run clean-3 and
 revision 12575fb with a clean tree, and lists 22 files. Sign-off's rebuilt
 check found every committed view equal to the fresh build (6 of 6 for the
