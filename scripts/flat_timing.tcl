@@ -38,8 +38,53 @@ if {$top ni [list fhlt_core $partition]} {
   puts "FAIL: FLAT_TOP is fhlt_core or $partition, not $top"
   exit 1
 }
-set levels [expr {$top eq $partition ? [list $partition] : [list fhlt_core $partition]}]
-set out [setting FLAT_OUT "$root/build/flat_timing/$top"]
+# FLAT_VIEWS=model times the top as chip integration does, with each
+# partition as its timing model (FLAT_MODEL_<corner>, by default the
+# partition's hand-off Liberty) in place of its netlist and parasitics.
+# FLAT_VIEWS=top_model times the top's own model (FLAT_TOP_MODEL_<corner>,
+# by default its hand-off Liberty) in a wrapper with the top's ports, as a
+# chip would see it; it has no registers to count budgets from, so it needs
+# FLAT_BUDGETS_AT_PORT=1, and gives the top's pin groups only.
+set views [setting FLAT_VIEWS netlist]
+if {$views ni {netlist model top_model}} {
+  puts "FAIL: FLAT_VIEWS is netlist, model or top_model, not $views"
+  exit 1
+}
+if {$views ne "netlist" && $top eq $partition} {
+  puts "FAIL: FLAT_VIEWS=$views times fhlt_core, not $partition alone"
+  exit 1
+}
+if {$views eq "top_model" && ![setting FLAT_BUDGETS_AT_PORT 0]} {
+  puts "FAIL: FLAT_VIEWS=top_model needs FLAT_BUDGETS_AT_PORT=1"
+  exit 1
+}
+proc model {corner} {
+  return [setting FLAT_MODEL_$corner "$::root/build/views/$::partition/${::partition}_$corner.lib"]
+}
+proc top_model {corner} {
+  return [setting FLAT_TOP_MODEL_$corner "$::root/build/views/fhlt_core/fhlt_core_$corner.lib"]
+}
+set levels [dict get {netlist {fhlt_core fhlt_port} model {fhlt_core} top_model {}} $views]
+if {$top eq $partition} { set levels [list $partition] }
+set out [setting FLAT_OUT "$root/build/flat_timing/$top[dict get {netlist "" model _model top_model _top_model} $views]"]
+
+# The wrapper of the top's model: the top's ports, each on the model's pin
+# of the same name
+proc wrapper {file} {
+  set text [read [set handle [open [netlist fhlt_core]]]]
+  close $handle
+  if {![regexp {module fhlt_core\s*\(([^;]*)\);} $text -> ports]} { fail "no module fhlt_core in [netlist fhlt_core]" }
+  set declarations [regexp -all -inline -line {^\s*(?:input|output|inout)\s[^;]*;} $text]
+  if {![llength $declarations]} { fail "no port declarations in [netlist fhlt_core]" }
+  set names [lmap port [split $ports ,] {string trim $port}]
+  set handle [open $file w]
+  puts $handle "// Written by scripts/flat_timing.tcl: fhlt_core's model with the top's ports"
+  puts $handle "module fhlt_core_wrapper ([join $names {, }]);"
+  foreach line $declarations { puts $handle $line }
+  puts $handle "  fhlt_core u_core ([join [lmap name $names {string cat . $name ( $name )}] {, }]);"
+  puts $handle "endmodule"
+  close $handle
+}
 
 proc fail {message} {
   puts "FAIL: $message"
@@ -106,7 +151,7 @@ set top_groups {
   test      {scan_en test_mode}
   async     {rst_n pps_in}
 }
-set pin_groups [list partition $partition_groups]
+set pin_groups [expr {$views eq "top_model" ? {} : [list partition $partition_groups]}]
 if {$top ne $partition} { lappend pin_groups top $top_groups }
 
 # Worst path of each side through one group, as {side {slack pin}}
@@ -126,9 +171,17 @@ proc group_worst {level patterns} {
     if {![llength $found]} { error "no pin matches $pattern" }
     lappend members {*}$found
   }
+  # A partition's pin is known on a path by its own name or by the net on
+  # either side of it: inside, a port can sit on a net of another name.
   set names [dict create]
   foreach member $members {
-    dict set names [get_full_name $member] 1
+    set name [get_full_name $member]
+    dict set names $name $name
+    if {$find eq "get_pins"} {
+      foreach net [get_nets -quiet -of_objects $member] {
+        if {![dict exists $names [get_full_name $net]]} { dict set names [get_full_name $net] $name }
+      }
+    }
   }
 
   if {$find eq "get_pins"} {
@@ -163,15 +216,126 @@ proc group_worst {level patterns} {
         set on [list [get_full_name $leaf]]
         if {$net ni {"" NULL}} { lappend on [get_full_name $net] }
         foreach name $on {
-          if {[dict exists $names $name]} { set pin $name; break }
+          if {[dict exists $names $name]} { set pin [dict get $names $name]; break }
         }
         if {$pin ne ""} break
       }
-      if {$pin eq ""} { error "no pin of the group on its worst $side path" }
+      if {$pin eq ""} {
+        error "no pin of the group on its worst $side path, from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+      }
       dict set worst $side [list $slack $pin]
     }
   }
   return $worst
+}
+
+# One SPEF of the whole core a corner, from both levels' SPEF, written again
+# when it is missing or older than one of them. FLAT_SPEF_<corner> names
+# another file, which is then read as it is.
+proc flat_spef {corner} {
+  set given [setting FLAT_SPEF_$corner ""]
+  if {$given ne ""} {
+    if {![file readable $given]} { fail "missing $given" }
+    return $given
+  }
+  set name [lindex [dict get $::corners $corner] 0]
+  if {$::views eq "model"} {
+    set file $::out/spef/$name.spef
+    set inputs [list [spef fhlt_core $corner]]
+    set options {}
+  } else {
+    set file $::out/spef/$name.spef
+    set inputs [list [spef fhlt_core $corner] [spef $::partition $corner]]
+    set options [list --partition [lindex $inputs 1] --instances {*}$::instances]
+  }
+  set fresh [file exists $file]
+  foreach input $inputs {
+    if {![file readable $input]} { fail "missing $input" }
+    if {$fresh && [file mtime $input] > [file mtime $file]} { set fresh 0 }
+  }
+  if {!$fresh} {
+    file mkdir [file dirname $file]
+    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+    if {[catch {exec $python $::root/scripts/flat_spef.py --top [lindex $inputs 0] {*}$options \
+                  --liberty [lindex [dict get $::corners $corner] 1] --out $file.part 2>@1} message]} {
+      fail "flat SPEF of $corner: $message"
+    }
+    file rename -force $file.part $file
+  }
+  return $file
+}
+
+# Every driver that drives a load must have parasitics. The ones without are
+# listed by class: tree builder's dummy loads, SRAM outputs on no net, inputs
+# that nothing reads. A driver with a load and no parasitics, a partly
+# annotated one, or a report that can't be read fails the session.
+proc check_annotation {mode corner} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set lines [split $text \n]
+  set at [lsearch -regexp $lines {^Found [0-9]+ unannotated drivers\.$}]
+  set partial_at [lsearch -regexp $lines {^Found [0-9]+ partially unannotated drivers\.$}]
+  if {$at < 0 || $partial_at < $at} { fail "$mode $corner: report_parasitic_annotation not read:\n$text" }
+  set count [lindex [lindex $lines $at] 1]
+  set partial [lindex [lindex $lines $partial_at] 1]
+  set names {}
+  foreach line [lrange $lines [expr {$at + 1}] [expr {$partial_at - 1}]] {
+    if {[string trim $line] ne ""} { lappend names [string trim $line] }
+  }
+  if {[llength $names] != $count} { fail "$mode $corner: $count unannotated drivers reported, [llength $names] listed" }
+  set partly {}
+  foreach line [lrange $lines [expr {$partial_at + 1}] end] {
+    if {[string trim $line] ne ""} { lappend partly [string trim $line] }
+  }
+  set classes [dict create dummy_load 0 sram_unused_output 0 unread_input 0 other_no_load 0]
+  set loaded {}
+  foreach name $names {
+    set loads [loads_of $name]
+    if {[llength $loads]} {
+      lappend loaded "$name ([llength $loads] loads, [lindex $loads 0] ...)"
+      continue
+    }
+    if {[regexp {(^|/)clkload[0-9]+/[XY]$} $name]} {
+      dict incr classes dummy_load
+    } elseif {[regexp {/u_macro/[AB]_DOUT\[[0-9]+\]$} $name]} {
+      dict incr classes sram_unused_output
+    } elseif {[llength [get_ports -quiet $name]]} {
+      dict incr classes unread_input
+    } else {
+      dict incr classes other_no_load
+    }
+  }
+  dict for {class number} $classes {
+    puts "ANNOTATION $mode $corner unannotated_no_load $class $number"
+  }
+  puts "ANNOTATION $mode $corner unannotated_with_load [llength $loaded]"
+  puts "ANNOTATION $mode $corner partly_annotated $partial"
+  foreach entry [lrange $loaded 0 19] { puts "UNANNOTATED $entry" }
+  foreach entry [lrange $partly 0 19] { puts "PARTLY $entry" }
+  if {[llength $loaded] || $partial || [llength $partly] != $partial} {
+    fail "$mode $corner: [llength $loaded] drivers with a load have no parasitics, $partial have them in part"
+  }
+}
+
+# Pins and ports on the net of a driver, the driver left out
+proc loads_of {name} {
+  if {[llength [set port [get_ports -quiet $name]]]} {
+    set self $port
+    set net [get_nets -quiet $name]
+  } else {
+    set self [get_pins $name]
+    set net [get_nets -quiet -of_objects $self]
+  }
+  if {![llength $net]} { return {} }
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {$pin ne $self} { lappend found [get_full_name $pin] }
+  }
+  foreach other [get_ports -quiet -of_objects $net] {
+    if {$other ne $self} { lappend found [get_full_name $other] }
+  }
+  return $found
 }
 
 # One mode at one corner
@@ -187,31 +351,69 @@ proc session {mode corner} {
       fail "[spef $level $corner] is older than [netlist $level]"
     }
   }
-  foreach lib [lrange [dict get $::corners $corner] 1 end] {
+  set libs [lrange [dict get $::corners $corner] 1 end]
+  if {$::views eq "model"} {
+    if {![file readable [model $corner]]} { fail "missing [model $corner]" }
+    lappend libs [model $corner]
+  }
+  if {$::views eq "top_model"} {
+    if {![file readable [top_model $corner]]} { fail "missing [top_model $corner]" }
+    lappend libs [top_model $corner]
+  }
+  foreach lib $libs {
     read_liberty $lib
   }
   foreach level $levels {
     read_verilog [netlist $level]
   }
-  link_design $top
+  if {$::views eq "top_model"} {
+    wrapper $::out/wrapper_${mode}_$corner.v
+    read_verilog $::out/wrapper_${mode}_$corner.v
+    link_design fhlt_core_wrapper
+  } else {
+    link_design $top
+  }
 
   # Parasitics
-  # The SPEF's divider may be another character, but the names read from
-  # Verilog match it only under the network's own divider.
-  foreach level $levels {
-    set file [spef $level $corner]
-    if {$level eq $partition && $top ne $partition} {
-      foreach inst $instances {
-        read_spef -path $inst $file
-      }
+  # The whole core reads one SPEF, in which each net across a partition's
+  # edge is one network, and the top with models its own with the antenna
+  # diodes (which the netlists leave out) as nodes of their nets; both are
+  # written by scripts/flat_spef.py. The partition alone reads its own.
+  # The top's model in its wrapper has no wires.
+  if {$::views eq "top_model"} {
+    puts "ANNOTATION $mode $corner none: the wrapper's nets have no wires"
+  } else {
+    if {$top ne $partition} {
+      read_spef [flat_spef $corner]
     } else {
-      read_spef $file
+      read_spef [spef $top $corner]
     }
+    check_annotation $mode $corner
   }
-  report_parasitic_annotation
 
   set ::clock_tree_built 1
-  read_sdc $::root/constraints/${top}_$mode.sdc
+  # FLAT_BUDGETS_AT_PORT=1 counts the port budgets from the clock's edge at
+  # its port, in place of the register nearest the mean arrival, for a
+  # comparison of flat timing with timing through the models: the mean of a
+  # top with models leaves the partitions' registers out, and a model alone
+  # has none, so only the clock's edge is the same reference in all three.
+  set sdc $::root/constraints/${top}_$mode.sdc
+  if {[setting FLAT_BUDGETS_AT_PORT 0]} {
+    set text [read [set handle [open $sdc]]]
+    close $handle
+    if {![regsub -all {\[at_mean_arrival (\w+)\]} $text {[list -clock \1]} text]} {
+      fail "$mode $corner: $sdc has no at_mean_arrival"
+    }
+    set sdc $::out/${mode}_${corner}_at_port.sdc
+    set handle [open $sdc w]
+    puts -nonewline $handle $text
+    close $handle
+  }
+  read_sdc $sdc
+  foreach clock [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $clock ,] name pin
+    puts "REFERENCE $mode $corner $name $pin"
+  }
   set_propagated_clock [all_clocks]
   foreach name [array names ::clock_arrival::chosen] {
     puts "Port budgets count from [lindex [split $name ,] 1]"
@@ -304,8 +506,58 @@ proc session {mode corner} {
   }
 }
 
+# The slews that the top gives the models' input pins, and the check that
+# they lie in the context at which the models were written (the partition's
+# context constraints of the corner): a clock pin between the context's
+# smallest and largest transition, a data pin at most its group's largest.
+proc context_check {mode corner} {
+  set file [setting FLAT_CONTEXT_$corner "$::root/constraints/${::partition}_context_$corner.sdc"]
+  set limits {}
+  set lines [expr {[file readable $file] ? [split [read [set handle [open $file]]] \n] : {}}]
+  if {[file readable $file]} { close $handle }
+  foreach line $lines {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {![regexp {^set_input_transition -(rise|fall) -(min|max) ([0-9.]+) \[get_ports \{?([^\]\}]+)\}?\]$} $line -> rf side value pattern]} {
+      fail "$file: line not read: $line"
+    }
+    lappend limits [list $rf $side $value $pattern]
+  }
+  set pins [get_pins -quiet [lmap instance $::instances {string cat $instance /*}]]
+  set misses 0
+  set checked 0
+  foreach pin $pins {
+    if {[get_property $pin direction] ne "input"} continue
+    set name [get_full_name $pin]
+    regsub {^u_port[0-9]+/} $name {} port
+    if {$port in {VDD VSS}} continue
+    set slews [dict create]
+    foreach rf {rise fall} {
+      dict set slews $rf [get_property $pin slew_max_$rf]
+    }
+    puts [format "PIN_SLEW %s %s %s %.4f %.4f" $mode $corner $name [dict get $slews rise] [dict get $slews fall]]
+    set covered 0
+    foreach limit $limits {
+      lassign $limit rf side value pattern
+      if {![string match $pattern $port]} continue
+      set covered 1
+      set slew [dict get $slews $rf]
+      incr checked
+      if {$side eq "max" && $slew > $value} {
+        incr misses; puts "CONTEXT_MISS $name $rf $slew over $value"
+      } elseif {$side eq "min" && $slew < $value} {
+        incr misses; puts "CONTEXT_MISS $name $rf $slew under $value"
+      }
+    }
+    if {!$covered} { incr misses; puts "CONTEXT_MISS $name: in no pattern of $file" }
+  }
+  if {![file readable $file]} { fail "missing $file" }
+  puts "CONTEXT $mode $corner $checked checks, $misses misses"
+  if {$misses} { fail "$mode $corner: $misses pin slews outside the context of the models ($file)" }
+}
+
 if {[info exists ::env(FLAT_MODE)]} {
   session $::env(FLAT_MODE) $::env(FLAT_CORNER)
+  if {$views eq "model" && $::env(FLAT_MODE) eq "func"} { context_check $::env(FLAT_MODE) $::env(FLAT_CORNER) }
   exit 0
 }
 
@@ -313,6 +565,9 @@ if {[info exists ::env(FLAT_MODE)]} {
 # Run from the project's root as sta -no_init -exit scripts/flat_timing.tcl.
 # Any negative slack or failed session makes the exit status 1.
 file mkdir $out
+if {$top ne $partition && $views ne "top_model"} {
+  foreach corner [dict keys $corners] { flat_spef $corner }
+}
 set jobs {}
 foreach mode $modes {
   foreach corner [dict keys $corners] {
@@ -340,7 +595,7 @@ foreach {mode corner log channel} $jobs {
   foreach line [lsearch -all -inline $text "RESULT *"] {
     lassign $line - mode corner check paths worst tns
     puts [format "%-6s %-5s %-6s %-12s %9.3f %9s" $mode $corner $check $paths $worst $tns]
-    if {$worst < 0} { incr failed }
+    if {$worst < 0 && ![setting FLAT_BUDGETS_AT_PORT 0]} { incr failed }
   }
   set found [lsearch -all -inline $text "HOLD_CLASS *"]
   if {[lsort [lmap line $found {lindex $line 3}]] ne [lsort $hold_classes]} {
