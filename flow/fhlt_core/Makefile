@@ -9,7 +9,9 @@ PORT_VIEWS = $(ROOT)/build/fhlt_port/views
 VIEW_DB = $(ECO_RESULTS)/6_final.odb
 VIEW_SPEF_DIR = $(ROOT)/build/signoff/$(LEVEL)_eco/parasitics
 $(foreach corner,$(CORNER_NAMES),$(eval $(corner)_LIBS = $($(corner)_KIT_LIBS) $(PORT_VIEWS)/fhlt_port_$(corner).lib))
+# rst_n and pps_in are asynchronous, bounded by set_max_delay in the SDC
 VIEW_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 VIEW_ODB=$(VIEW_DB) VIEW_CELL=$(LEVEL) \
+	VIEW_KEEP_PORTS="rst_n pps_in" \
 	VIEW_SDC=$(ROOT)/constraints/fhlt_core_flow.sdc \
 	openroad -no_init -threads $(NUM_CORES) -exit $(ROOT)/flow/scripts/write_views.tcl
 

@@ -30,9 +30,13 @@ $(VIEWS)/fhlt_port.lef: $(VIEW_DB)
 	mkdir -p $(VIEWS)
 	VIEW_KIND=lef VIEW_LIBS="$(typ_LIBS)" VIEW_OUT=$@ $(VIEW_RUN) > $(VIEWS)/lef.log 2>&1
 
-$(VIEWS)/fhlt_port_%.lib: $(VIEW_DB)
+# Each model is written at the input transitions that the top gives the
+# partition's pins at its corner (the context constraints, from flat timing
+# with the models by scripts/port_context.py).
+$(VIEWS)/fhlt_port_%.lib: $(VIEW_DB) $(ROOT)/constraints/fhlt_port_context_%.sdc
 	mkdir -p $(VIEWS)
-	VIEW_KIND=$* VIEW_LIBS="$($*_LIBS)" VIEW_SPEF=$(call view_spef,$*) VIEW_OUT=$@ $(VIEW_RUN) > $(VIEWS)/$*.log 2>&1
+	VIEW_KIND=$* VIEW_LIBS="$($*_LIBS)" VIEW_SPEF=$(call view_spef,$*) VIEW_OUT=$@ \
+	  VIEW_CONTEXT=$(ROOT)/constraints/fhlt_port_context_$*.sdc $(VIEW_RUN) > $(VIEWS)/$*.log 2>&1
 
 PICTURE_WIDTH = 2400
 PICTURE_HEIGHT = 1906
