@@ -16,10 +16,14 @@ PORT_RESULTS = build/fhlt_port/results/ihp-sg13g2/fhlt_port/eco
 CORE_RESULTS = build/fhlt_core/results/ihp-sg13g2/fhlt_core/eco
 PORT_THREADS ?= 8
 CORE_THREADS ?= 8
-# Hold uncertainty at the partitions' clock pins in the top's ECO round: the
-# SDC's 0.05 ns and 0.2 ns for the gap between the partition's timing model
-# and flat timing on the paths into it
-CORE_PARTITION_HOLD_UNCERTAINTY ?= 0.25
+# Hold uncertainty at the partitions' clock pins in the top's ECO round;
+# empty: the SDC's own 0.05 ns. The partition's models carry the derates of
+# their checks and are written at the top's transitions, so they read hold
+# into the partitions at or below flat timing (doc/generated/model_against_flat.rst).
+CORE_PARTITION_HOLD_UNCERTAINTY ?=
+# Setup margin of the top's ECO round: the top built on the release 1.1
+# models left 0.014 ns on a path inside the register fabric (trial d2)
+CORE_ECO_SETUP_MARGIN ?= 0.2
 # RECORD=--record writes the sign-off figures into runs/signoff.csv
 RECORD ?=
 # Name of the run that the views' manifest and the budget table give
@@ -27,8 +31,8 @@ RUN_NAME ?= local
 
 .PHONY: test bench coverage ci-bench ci-coverage ci-flow ci-early ci-floorplan four-state \
 	port-place port-route port-eco port-views views views-port views-core core-place core-route core-eco signoff signoff-port signoff-core \
-	own-checks scan-shift floorplan-check tap-report hold-buffers tm2-spacing flat-timing htree-layers \
-	antenna-strict
+	own-checks scan-shift floorplan-check tap-report hold-buffers tm2-spacing flat-timing model-timing htree-layers \
+	antenna-strict port-context
 
 # Landing checks
 test: ci-bench ci-coverage ci-flow ci-floorplan ci-early
@@ -98,7 +102,7 @@ core-eco: core-route
 build/fhlt_core/eco/done: $(CORE_BASE)/6_final.odb $(PORT_RESULTS)/6_final.odb flow/scripts/eco.tcl
 	signoff run signoff/fhlt_core.toml --only parasitics -D variant=base --out build/signoff/fhlt_core_routed
 	$(MAKE) -C flow/fhlt_core eco NUM_CORES=$(CORE_THREADS) ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_core_routed/parasitics \
-	  ECO_PARTITION_HOLD_UNCERTAINTY=$(CORE_PARTITION_HOLD_UNCERTAINTY)
+	  ECO_PARTITION_HOLD_UNCERTAINTY=$(CORE_PARTITION_HOLD_UNCERTAINTY) ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN)
 	signoff run signoff/fhlt_core.toml --only parasitics --out build/signoff/fhlt_core_eco
 	touch $@
 
@@ -110,8 +114,9 @@ views: views-port views-core
 views-port: port-views
 	$(MAKE) -C flow/fhlt_port handoff NUM_CORES=$(PORT_THREADS)
 
+# The top's three timing models are written side by side, a session each
 views-core: core-eco
-	$(MAKE) -C flow/fhlt_core handoff NUM_CORES=$(CORE_THREADS)
+	$(MAKE) -j3 -C flow/fhlt_core handoff NUM_CORES=$(CORE_THREADS)
 
 signoff-port: views-port
 	signoff run signoff/fhlt_port.toml
@@ -121,8 +126,8 @@ signoff-core: views-core signoff-port
 
 # The project's own checks on the levels after their ECO round
 # Flat timing and the tap report read signoff's extraction of those layouts.
-own-checks: four-state scan-shift floorplan-check tap-report hold-buffers tm2-spacing flat-timing htree-layers \
-	antenna-strict
+own-checks: four-state scan-shift floorplan-check tap-report hold-buffers tm2-spacing flat-timing model-timing \
+	htree-layers antenna-strict
 
 scan-shift:
 	openroad -no_init -exit scripts/write_netlist.tcl
@@ -151,6 +156,35 @@ tm2-spacing:
 flat-timing:
 	sta -no_init -exit scripts/flat_timing.tcl
 	$${PYTHON_EXE:-python3} scripts/budget_table.py --run $(RUN_NAME) build/flat_timing/fhlt_core build/flat_timing/budgets.rst
+
+# The hand-off models against flat timing, pin group by pin group: the core
+# flat, the top with the partitions' models, and the top's own model in a
+# wrapper, all three with the port budgets counted from the clock's edge.
+# The run with the partitions' models also checks that the top's slews at
+# their pins lie in the context that the models were written at.
+AT_PORT = build/flat_timing/at_port
+model-timing:
+	rm -rf $(AT_PORT)
+	mkdir -p $(AT_PORT)
+	status=0; \
+	FLAT_BUDGETS_AT_PORT=1 FLAT_OUT=$(AT_PORT)/flat sta -no_init -exit scripts/flat_timing.tcl > $(AT_PORT).flat.log 2>&1 & flat=$$!; \
+	FLAT_BUDGETS_AT_PORT=1 FLAT_VIEWS=model FLAT_OUT=$(AT_PORT)/model sta -no_init -exit scripts/flat_timing.tcl > $(AT_PORT).model.log 2>&1 & model=$$!; \
+	FLAT_BUDGETS_AT_PORT=1 FLAT_VIEWS=top_model FLAT_OUT=$(AT_PORT)/top_model sta -no_init -exit scripts/flat_timing.tcl > $(AT_PORT).top_model.log 2>&1 & top=$$!; \
+	wait $$flat || { status=1; tail -n 3 $(AT_PORT).flat.log; }; \
+	wait $$model || { status=1; tail -n 3 $(AT_PORT).model.log; }; \
+	wait $$top || { status=1; tail -n 3 $(AT_PORT).top_model.log; }; \
+	grep -h "^CONTEXT " $(AT_PORT)/model/func_*.log; \
+	$${PYTHON_EXE:-python3} scripts/model_table.py --run $(RUN_NAME) $(AT_PORT)/flat $(AT_PORT)/model $(AT_PORT)/top_model \
+	  build/flat_timing/model_against_flat.rst || status=1; \
+	exit $$status
+
+# The context of the partition's models, from the top's slews at its pins in
+# timing with the models; run after a change of the top, then make views
+# again and commit the constraints
+port-context:
+	FLAT_VIEWS=model FLAT_OUT=build/flat_timing/context sta -no_init -exit scripts/flat_timing.tcl || true
+	$${PYTHON_EXE:-python3} scripts/port_context.py build/flat_timing/context/func_slow.log \
+	  build/flat_timing/context/func_fast.log constraints
 
 htree-layers:
 	python3 scripts/htree_layers.py $(CORE_RESULTS)/6_final.def

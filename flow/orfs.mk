@@ -53,17 +53,19 @@ ECO_HOLD_MARGIN ?= 0.0
 ECO_ANTENNA_RDB ?=
 ECO_DIODE ?= sg13g2_antennanp
 ECO_PARTITION_HOLD_UNCERTAINTY ?=
+ECO_SETUP_MARGIN ?=
 .PHONY: eco
 eco:
 	mkdir -p $(WORK_HOME)/eco
 	ECO_BASE=$(RESULTS) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_ANTENNA_RDB=$(if $(ECO_ANTENNA_RDB),$(abspath $(ECO_ANTENNA_RDB))) ECO_DIODE=$(ECO_DIODE) \
-	  ECO_PARTITION_HOLD_UNCERTAINTY=$(ECO_PARTITION_HOLD_UNCERTAINTY) \
+	  ECO_PARTITION_HOLD_UNCERTAINTY=$(ECO_PARTITION_HOLD_UNCERTAINTY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_REPORT=$(WORK_HOME)/eco/eco_report.txt \
 	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-gds
+	klayout -b -r $(ROOT)/scripts/gds_no_date.py -rd gds=$(ECO_RESULTS)/6_final.gds
 
 # Libraries and extraction corners of the timing views
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell

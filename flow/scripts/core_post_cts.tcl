@@ -108,4 +108,7 @@ balance_chain [[[$root findITerm X] getNet] getName] $::env(FHLT_BALANCE_BUFFER)
   [get_pins [all_registers -clock aclk -clock_pins]] $core
 global_connect
 
+# The trunk is held from the tree stage's timing repair too, as from the
+# later ones (trunk_clocks.tcl): no buffer may land on a trunk net.
+source [file join [file dirname [info script]] trunk_clocks.tcl]
 source [file join [file dirname [info script]] post_cts.tcl]

@@ -184,7 +184,9 @@ foreach marker $markers {
 }
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
-set repair_setup [expr {$setup_slack < 0}]
+# ECO_SETUP_MARGIN: setup below it is repaired up to it (0 unless set)
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+set repair_setup [expr {$setup_slack < $setup_margin}]
 set repair_hold [expr {$hold_slack < $hold_margin}]
 set repair_electrical [expr {$electrical > 0}]
 set repair_antenna [expr {$antenna_nets > 0}]
@@ -230,8 +232,8 @@ if {$repair_electrical} {
   repair_design_helper
 }
 if {$repair_setup} {
-  note [format "repair_timing -setup, worst setup %.3f ns" $setup_slack]
-  repair_timing -setup -verbose
+  note [format "repair_timing -setup, worst setup %.3f ns against a margin of %s ns" $setup_slack $setup_margin]
+  repair_timing -setup -setup_margin $setup_margin -verbose
 }
 if {$repair_hold} {
   note [format "repair_timing -hold, worst hold %.3f ns against a margin of %s ns" $hold_slack $hold_margin]
