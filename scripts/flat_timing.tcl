@@ -510,6 +510,7 @@ proc session {mode corner} {
 # they lie in the context at which the models were written (the partition's
 # context constraints of the corner): a clock pin between the context's
 # smallest and largest transition, a data pin at most its group's largest.
+# A pin that a tie cell drives is left out and listed.
 proc context_check {mode corner} {
   set file [setting FLAT_CONTEXT_$corner "$::root/constraints/${::partition}_context_$corner.sdc"]
   set limits {}
@@ -525,11 +526,22 @@ proc context_check {mode corner} {
   set pins [get_pins -quiet [lmap instance $::instances {string cat $instance /*}]]
   set misses 0
   set checked 0
+  set constant 0
   foreach pin $pins {
     if {[get_property $pin direction] ne "input"} continue
     set name [get_full_name $pin]
     regsub {^u_port[0-9]+/} $name {} port
     if {$port in {VDD VSS}} continue
+    # A pin that a tie cell drives is a constant, and no path times its edge
+    set tied 0
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      if {[string match *tie* [get_property [get_cells -of_objects $driver] ref_name]]} { set tied 1 }
+    }
+    if {$tied} {
+      puts "PIN_TIED $mode $corner $name"
+      incr constant
+      continue
+    }
     set slews [dict create]
     foreach rf {rise fall} {
       dict set slews $rf [get_property $pin slew_max_$rf]
@@ -551,7 +563,7 @@ proc context_check {mode corner} {
     if {!$covered} { incr misses; puts "CONTEXT_MISS $name: in no pattern of $file" }
   }
   if {![file readable $file]} { fail "missing $file" }
-  puts "CONTEXT $mode $corner $checked checks, $misses misses"
+  puts "CONTEXT $mode $corner $checked checks, $misses misses, $constant tied pins left out"
   if {$misses} { fail "$mode $corner: $misses pin slews outside the context of the models ($file)" }
 }
 
