@@ -3,19 +3,19 @@ fhlt_core,bench_passthrough_cycles,2
 fhlt_core,bench_signatures_per_frame,15
 fhlt_core,bench_tx_latency_cycles,5
 fhlt_core,bench_updates_lost,0
-fhlt_core,cell_area_um2,191532
+fhlt_core,cell_area_um2,193821
 fhlt_core,core_area_um2,6.79311e+06
 fhlt_core,die_area_um2,6.84018e+06
-fhlt_core,excepted_endpoints,2918
+fhlt_core,excepted_endpoints,2952
 fhlt_core,exceptions,7
-fhlt_core,hold_slack_ns,0.090373
+fhlt_core,hold_slack_ns,0.087947
 fhlt_core,max_delays_ns,16
 fhlt_core,period_ns,8.138
-fhlt_core,power_mw,180.796
-fhlt_core,setup_slack_ns,0.430777
+fhlt_core,power_mw,181.054
+fhlt_core,setup_slack_ns,0.357251
 fhlt_core,synth_cells,6958
-fhlt_core,timed_endpoints,13372
-fhlt_core,wire_length_um,888802
+fhlt_core,timed_endpoints,13389
+fhlt_core,wire_length_um,890997
 fhlt_port,bench_passthrough_cycles,2
 fhlt_port,bench_signatures_per_frame,15
 fhlt_port,bench_tx_latency_cycles,5
