@@ -246,7 +246,7 @@ top's clk registers are clocked than the partitions' mean insertion.
    * - CC-11
      - minor
      - During global routing only the trunk is meant to be a clock net, but the ``s_axi_aclk`` port net stays one, because the aclk clock starts at the port, so the router keeps it on Metal5 and TopMetal1. If the tree builder put the aclk root buffer north of the pin, that net could take the TopMetal1 column beside ``htree_root`` and ``clk_arm1``, the fault of run clean-2 with another net.
-     - Open. In trial t5c the net is short and every arm net is at 98.3% or more on TopMetal1.
+     - Decided, kept as a clock net: the router takes a net for a clock net when the timing graph's clock reaches it, and aclk is defined on the port itself, so no disabled arc behind the port changes that; typing it as a signal would need the clock removed during the call, and with it every constraint that names it. In run clean-3 the net runs 177 um on TopMetal1 at the south edge (x = 1,572 um) to the root buffer, away from the trunk, and every arm net is on TopMetal1 in the share that the H-tree layer check asks.
      - ``scripts/htree_layers.py`` on the layout after the ECO round, in every ``make signoff``
    * - CC-12
      - minor
@@ -256,13 +256,33 @@ top's clk registers are clocked than the partitions' mean insertion.
    * - CC-13
      - minor
      - The trunk is held from timing repair at global routing, before detailed routing and in the ECO round, but not in the tree stage, whose repair could still put a buffer on a trunk net.
-     - Open. In clean-2 and t5c the trunk nets connect only the trunk buffers, the partitions' clock pins and their antenna diodes.
-     - tap report (an added buffer shows in the tap spread) and ``scripts/htree_layers.py``
+     - Fixed: ``flow/scripts/core_post_cts.tcl`` sources ``flow/scripts/trunk_clocks.tcl`` ahead of the tree stage's repair, so the trunk's nets and buffers are dont_touch during that repair too.
+     - tap report (an added buffer shows in the tap spread) and ``scripts/htree_layers.py``, run clean-4
    * - CC-14
      - serious
      - With the clk_core tree routed on Metal2 to Metal5 the top's clk registers came 0.05 ns later at the slow corner, and flat timing failed on the TX and RX inputs at the fast corner (trial t5: -0.048 and -0.035 ns), while the top's own view through the partition's timing model read +0.089 ns.
-     - Fixed: the top's ECO round repairs against a hold uncertainty of 0.25 ns at the partitions' clock pins (the SDC's 0.05 ns and 0.2 ns for the gap), in its own session only. Trial t5c: 123 hold buffers, TX +0.163 and RX +0.158 ns flat.
+     - Fixed in release 1.0 by a hold uncertainty of 0.25 ns at the partitions' clock pins in the top's ECO round (trial t5c: 123 hold buffers, TX +0.163 and RX +0.158 ns flat); replaced in release 1.1 by models that read hold into the partitions at or below flat timing (CC-15), and the round repairs against the SDC's 0.05 ns.
      - flat hold by class, run clean-3
+   * - CC-15
+     - serious
+     - The partition's timing model read the hold of the paths into it better than flat timing (trial t5: +0.089 against -0.048 ns on the TX inputs), and its setup too. Term by term on clean-3's layouts (trial m1, ``u_port3/rst_n`` and ``u_port1/rxi_data[9]`` at the slow corner): ``write_timing_model`` leaves the SDC's 5% OCV derates out of the model (the same file comes out with and without them), and a check is not derated at the top, so a check lost 5% of the inner clock insertion and of the inner data path (the recovery check of ``rst_n``: 1.830 ns in the model, 2.067 ns from the derated paths); and each check is one value, characterised at an ideal input transition, where the top gives up to 0.3 ns (0.9 ns on ``input701``, a ``buf_1`` that drives 0.17 pF). The driving cell (left out since 1.0) and the fast model (written with the fast libraries alone) were ruled out.
+     - Fixed in ``flow/scripts/write_views.tcl``: each check is written again as the tool's value plus the difference that the derates make on the session's own paths (the formula without derates gives the tool's value, 0.0000 ns apart, or the view is not written), and the models are written at the transitions that the top gives the pins (context constraints from ``scripts/port_context.py``). The top's own model gets the same derated checks. Checks into a partition now read at or below flat timing; hold out of a partition reads later through the model's lumped clock pin, a named gap (integration notes, Timing models against flat timing).
+     - ``make model-timing``: ``doc/generated/model_against_flat.rst``, run clean-4
+   * - CC-16
+     - serious
+     - Flat timing left 256 SRAM outputs and the inside of the 181 nets across a partition's edge without parasitics, the clock stubs among them: read one SPEF a level (the partition's with ``-path``), a net across the edge has a network on each side and the timer joins neither, so the driver saw only its side and the loads beyond the pin had no wire. The antenna diodes, which the netlists leave out, dropped out of their nets' networks too (26,725 reader warnings a session). On clean-3's layouts, joined, the fast-corner hold of the TX inputs, RX inputs and port links read 12, 65 and 100 ps better, and that of the pass-through stations 40 ps worse (+0.148 against +0.188 ns).
+     - Fixed: ``scripts/flat_spef.py`` writes one SPEF of the whole core in which each such net is one network joined at the partition's pin, and the diodes are nodes with their pin capacitance; ``scripts/flat_timing.tcl`` reads it and fails when a driver with a load has no parasitics or a driver has them in part. The 256 SRAM outputs are the B port's, on no net.
+     - ``ANNOTATION`` lines of every flat session; fails on a SPEF with one net removed (own checks record)
+   * - CC-17
+     - minor
+     - The GDS files carried the date of their writing, so no two builds gave the same checksum in the views' manifest.
+     - Fixed: the ECO round writes each level's final GDS again without dates (``scripts/gds_no_date.py``, which compares cells and shapes of the two files before it replaces one).
+     - the partition GDS of clean-2's and clean-3's builds, written again, have one checksum; run clean-4's manifest
+   * - CC-18
+     - minor
+     - The context of the partition's models (the top's transitions at its pins) was first one value a clock edge, the copies' mean. The top built on those models (trial d1) gave ``u_port3/clk`` 0.025 ns more at the fast corner than the context, and the 15 ps band of the context check failed, as it should.
+     - Fixed: the context gives each clock edge a range (the copies' smallest less 15% to their largest plus 15%) and each data group its largest plus 35%, and only widens when renewed; a check takes the early clock at the smallest and the late clock at the largest, so it stays pessimistic within the range, and flat timing with the models fails when a pin is outside it. The context was renewed from trial d1's top, and again from trial d3's, whose ``u_port2/scan_in[1]`` came at 1.11 ns against 1.05 ns (slow corner), a miss of the check.
+     - ``CONTEXT`` lines of ``make model-timing``, run clean-4
 
 Cases that were worked and found no fault: the mirrored buffers' pins against
 the TopMetal1 tracks (both columns under a track, 9.12 um apart), the arm's

@@ -546,3 +546,41 @@ threads, 28 minutes) gave a placed database, a final DEF and a final netlist
 equal byte for byte to clean-1's. The flow repeats at a fixed thread count,
 so clean-1's move from run port-route-3 came from how that run was stitched
 from earlier stages.
+
+Release 1.1: the top on the derated partition models
+-----------------------------------------------------
+
+The partition's models of release 1.1 carry the OCV derates in their checks
+and are written at the transitions that the top gives the partition's pins
+(design review CC-15, integration notes, Timing models against flat timing).
+The top is built with those models from the floorplan on, so it was built
+again four times on clean-3's partition (trials d1 to d4, 8 threads, each
+from the floorplan to the ECO round's extraction in about 25 minutes):
+
+- d1: the first context, one clock transition an edge (the copies' mean).
+  Setup +0.237 ns on the sign-off extraction (``s_axi_aresetn`` to
+  ``s_axi_arready``, a path without a register), hold +0.094 ns; the ECO
+  round, now against the SDC's own 0.05 ns at the partitions' clock pins,
+  found nothing to repair. The context check failed: ``u_port3/clk`` came
+  0.025 ns over the context at the fast corner.
+- d2: the context renewed from d1's top, each clock edge a range. Setup
+  +0.014 ns, on a path inside the register fabric (``u_fabric/port[0]`` to
+  ``u_fabric/done_rdata[10]``).
+- d3: d2's top with the ECO round's new setup margin of 0.2 ns: one cell
+  resized, +0.353 ns. The context check failed on ``u_port2/scan_in[1]``
+  (1.11 ns at the slow corner, against 1.05 ns).
+- d4: the context renewed from d3's top with wider margins (35% on data,
+  15% on the clock) and only ever widened. Setup +0.357 ns, hold +0.088 ns
+  at sign-off, 118 hold cells (0.99% of the top's cell area), tap spread
+  14 ps slow; the ECO round found nothing to repair. The context check
+  passed but for ``u_port0/port_id[0]``, a pin on a tie cell, 0.09 ps over,
+  and now leaves tie-driven pins out. d4 wrote the committed views and the
+  top's record, and run clean-4 repeats it from a fresh clone.
+
+The hold uncertainty of 0.25 ns at the partitions' clock pins that the ECO
+round of release 1.0 used is gone: with the derated models the checks into
+the partitions read at or below flat timing, and flat hold by class passes at
+both corners in both modes (TX inputs +0.154 ns and RX inputs +0.229 ns at
+the fast corner in d4 with every net's parasitics; clean-3 read +0.163 and
++0.158 ns with 123 ECO hold cells, in flat timing that left the inner part of
+the nets across the partitions' edges without parasitics).

@@ -116,6 +116,24 @@ scratch folders and are not kept.
        1,186; the clocks at ``htree_core/X`` and the signal range (Metal2 to
        TopMetal1) are back after each call
      - not a check: ``scripts/htree_layers.py`` judges its result
+   * - ``scripts/flat_spef.py`` and the annotation check of ``scripts/flat_timing.tcl``
+     - both levels' sign-off SPEF of run clean-3, fast corner: one file of 175 MB in 19 s; the flat session reads it without a warning (26,725 before), ``ANNOTATION`` 0 drivers with a load unannotated and 0 in part, and 2,102 dummy loads, 256 SRAM B outputs and 10 unread inputs without parasitics, none with a load
+     - trial d4's merged SPEF with the first net of ``u_port0`` removed (``u_port0/net2``): ``UNANNOTATED u_port0/u_stats\/u_dv_bin\/_568__3/L_LO (1 loads, ...)`` and ``FAIL: func fast: 1 drivers with a load have no parasitics, 0 have them in part``, exit 1; a partition SPEF with another capacitance unit: ``FAIL: *C_UNIT differs``; an instance that the top's SPEF lacks: ``FAIL: ... no instance u_port9``; exit 1 each
+   * - context check of ``scripts/flat_timing.tcl`` (``FLAT_VIEWS=model``)
+     - trial d4's top against the context it was built with: ``CONTEXT func slow 3104 checks, 0 misses, 8 tied pins left out``
+     - trial d1's top against the first context, one clock transition an edge with a 15 ps band: ``CONTEXT_MISS u_port3/clk rise 0.133241 against 0.1079`` and 5 more, ``FAIL: func fast: 6 pin slews outside the context``, exit 1; trial d3's top: ``CONTEXT_MISS u_port2/scan_in[1] rise 1.107761 over 1.05``, exit 1; trial d4's top before tie-driven pins were left out: ``CONTEXT_MISS u_port0/port_id[0] rise 0.020088 over 0.02``, exit 1; without a context file: the ``PIN_SLEW`` lines, then ``FAIL: missing ...``
+   * - ``scripts/port_context.py``
+     - the ``PIN_SLEW`` lines of trial d1's top: the three context files, written again the same from the same logs
+     - a log without ``PIN_SLEW`` lines: ``FAIL: ... no PIN_SLEW line``; one without the clock pins: ``FAIL: no clk pin``; exit 1 each
+   * - the derated checks of ``flow/scripts/write_views.tcl``
+     - every view of trial d4: ``Checks without derates: 1546 values of 387 pins, largest gap to the tool's values 0.0000 ns`` (partition), ``3552 values of 888 pins ... 0.0000 ns, 4 across clocks with an offset`` (top)
+     - while it was written, on the top's real paths: with one query a path group, ``FAIL: s_axi_aresetn s_axi_aclk rise hold: the formula gives 1.623278 without derates, the tool 1.84215`` (the group's worst path ended at an output); with each clock's period taken for a check across clocks, ``FAIL: scan_en s_axi_aclk rise setup: the formula gives 9.055288 ..., the tool 0.91729``; no view was written either time
+   * - ``scripts/model_table.py``
+     - the three runs of ``make model-timing`` on trial d4's build: 144 rows, 0 misses; the gaps over 20 ps are the three named ones, within their bounds
+     - trial d4's flat run against the top with release 1.0's partition models: 42 ``MISS`` rows (RX inputs hold +0.066 ns at the fast corner and +0.146 ns at the slow one, the inner inputs' setup +0.314 ns slow), exit 1; a run folder whose flat sessions had failed: ``FAIL: ... no GROUP line``, exit 1
+   * - ``scripts/gds_no_date.py``
+     - the partition's final GDS of runs clean-2 and clean-3, each written again: one checksum for both (md5 676b33dc00b8...), 245 cells; before, their checksums differed
+     - a missing file: ``Unable to open file``, exit 1; the file is replaced only after its cells and shapes read back equal
 
 The four-state run takes about 6 minutes, most of it in Icarus's compilation
 of the netlist. On the routed netlists the scan shift run takes about 8
