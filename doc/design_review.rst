@@ -283,6 +283,11 @@ top's clk registers are clocked than the partitions' mean insertion.
      - The context of the partition's models (the top's transitions at its pins) was first one value a clock edge, the copies' mean. The top built on those models (trial d1) gave ``u_port3/clk`` 0.025 ns more at the fast corner than the context, and the 15 ps band of the context check failed, as it should.
      - Fixed: the context gives each clock edge a range (the copies' smallest less 15% to their largest plus 15%) and each data group its largest plus 35%, and only widens when renewed; a check takes the early clock at the smallest and the late clock at the largest, so it stays pessimistic within the range, and flat timing with the models fails when a pin is outside it. The context was renewed from trial d1's top, and again from trial d3's, whose ``u_port2/scan_in[1]`` came at 1.11 ns against 1.05 ns (slow corner), a miss of the check.
      - ``CONTEXT`` lines of ``make model-timing``, run clean-4
+   * - CC-19
+     - minor
+     - The top's clk registers sit after the partitions' mean insertion (0.165 ns at the slow corner in clean-3), over the plan's 50 ps; release 1.0 kept the offset on flat timing that lacked the parasitics of the nets across the partitions' edges.
+     - Read again with every net's parasitics on the rebuilt top (trial d4, 0.141 ns slow and 0.006 ns fast): the worst hold class at the fast corner is scan inside the partitions (+0.062 ns), which the offset does not move, and the classes it moves keep room (port links +0.248 ns, time bus +0.227 ns hold at the fast corner; +3.169 ns setup into the partitions at the slow corner). No run shows a better balance, so the offset stays.
+     - tap report and flat hold by class, run clean-4
 
 Cases that were worked and found no fault: the mirrored buffers' pins against
 the TopMetal1 tracks (both columns under a track, 9.12 um apart), the arm's

@@ -8,11 +8,11 @@ chip places it as one macro from the views that ``make views`` writes (GDS,
 abstract LEF, Liberty, netlist, SPEF and the SDC of each mode).
 
 Every figure names the run that made it. The figures are those of run
-clean-3, the release run (``make signoff`` in a fresh clone at revision
-12575fb). Its layouts are equal to those of earlier runs: the partition's
-final DEF to run clean-2's, and the top's final DEF to trial t5c's, which
-wrote the committed top views. A figure that clean-3 did not measure names
-its own run.
+clean-4, the release run of release 1.1 (``make signoff`` in a fresh clone at
+revision 8b1df39). Its layouts are equal to those of earlier runs: the
+partition's final DEF to runs clean-2's and clean-3's, and the top's final
+DEF to trial d4's, which wrote the committed views. A figure that clean-4 did
+not measure names its own run.
 
 Outline
 -------
@@ -44,7 +44,7 @@ The width is 2 x 1,480 + 90 + 2 x 40 um and the height 2 x 967.68 + 170 +
 2 x 40 um. With the partitions' origins below, the channels and the ring
 come out within 0.4 um of these values.
 
-.. list-table:: Partitions in the top (final DEF of clean-3)
+.. list-table:: Partitions in the top (final DEF of clean-4)
    :header-rows: 1
    :widths: 16 30 20 34
 
@@ -76,7 +76,7 @@ Every signal pin of the top is on the die edge, and its supply pins are the
 TopMetal2 straps. Both tables below are generated from the committed
 abstract LEFs in ``views/`` and are regenerated with the command in their
 first line. The pins of a level do not change with routing, and the top's LEF
-of clean-2 and that of clean-3 are equal.
+of clean-2, clean-3 and clean-4 are equal.
 
 .. include:: generated/fhlt_core_pins.rst
 
@@ -152,8 +152,10 @@ that faces the die edge.
 The top's limits (``signoff/fhlt_core.limits.toml``) allow signals up to
 TopMetal1, and the flow stops them at Metal5 in every global route
 (``flow/scripts/core_antennas.tcl``), so that TopMetal1 stays free for the
-trunk. In the final DEF of clean-3 the only nets with wires on TopMetal1 are the
-trunk nets and the ``s_axi_aclk`` port net.
+trunk. In the final DEF of clean-4 the nets with wires on TopMetal1 are the
+trunk's four arm nets, the ``s_axi_aclk`` port net and one signal,
+``bus_wdata[25]``, which the detailed router took there (its session opens
+the signal range to TopMetal1); in clean-3 there was no signal.
 
 Inside the top the partitions keep a halo of 4 um (``FHLT_MACRO_HALO`` in
 ``flow/fhlt_core/config.mk``). The partition's abstract LEF obstructs Metal1
@@ -370,7 +372,7 @@ root brings the aclk registers to the clk sinks that they talk to. Inside a
 partition the tree starts at its ``clk`` pin, with the SRAM clock pins taken
 off early.
 
-.. list-table:: Clock insertion, run clean-3 (scripts/tap_report.tcl)
+.. list-table:: Clock insertion, run clean-4 (scripts/tap_report.tcl)
    :header-rows: 1
    :widths: 46 14 14 14
 
@@ -380,73 +382,74 @@ off early.
      - fast
    * - Spread of the four tap arrivals
      - 150 ps
-     - 22 ps
-     - 17 ps
+     - 14 ps
+     - 10 ps
    * - Insertion, latest late arrival at any register
      - 4.6 ns
      - 3.048 ns
-     - 1.365 ns
+     - 1.374 ns
    * - Skew within a partition
      - 0.5 ns
      - 0.271 ns
      - 0.146 ns
    * - Skew flat
      - 0.8 ns
-     - 0.376 ns
-     - 0.163 ns
+     - 0.346 ns
+     - 0.160 ns
    * - Mean arrival, partition flip-flops
      -
-     - 2.681 to 2.703 ns
-     - 1.205 to 1.222 ns
+     - 2.710 to 2.724 ns
+     - 1.220 to 1.231 ns
    * - Mean arrival, top clk registers
      -
-     - 2.857 ns
-     - 1.230 ns
+     - 2.858 ns
+     - 1.231 ns
    * - Mean arrival, top aclk registers
      -
-     - 2.751 ns
-     - 1.156 ns
+     - 2.754 ns
+     - 1.157 ns
 
-The top's clk registers are clocked about 0.17 ns later than the mean of the
-partitions at the slow corner and 0.02 ns at the fast one. The tap report
+The top's clk registers are clocked about 0.14 ns later than the mean of the
+partitions at the slow corner and 0.01 ns at the fast one. The tap report
 times each level at each corner in an openroad session of its own, adds a
 partition flip-flop's latency inside the partition to its tap's arrival, and
 leaves the SRAM clock pins out. A register's arrival is the midpoint of its
-early and late arrivals. The report of run clean-3 in full::
+early and late arrivals. The report of run clean-4 in full::
 
    Clock taps at slow (ns)
      pin                 late     early    middle
-     u_port0            1.162     1.051     1.107
-     u_port1            1.184     1.071     1.127
-     u_port2            1.162     1.051     1.107
-     u_port3            1.185     1.072     1.129
-     spread                 -         -     0.022
+     u_port0            1.203     1.088     1.146
+     u_port1            1.197     1.083     1.140
+     u_port2            1.192     1.079     1.136
+     u_port3            1.207     1.092     1.150
+     spread                 -         -     0.014
    Register insertion at slow (ns)
      group          registers       min      mean       max      skew latest late
-     top clk             1438     2.702     2.857     2.903     0.201     3.048
-     top aclk              99     2.746     2.751     2.759     0.013     2.897
-     u_port0             5332     2.527     2.681     2.798     0.271     2.938
-     u_port1             5332     2.548     2.701     2.819     0.271     2.960
-     u_port2             5332     2.527     2.681     2.798     0.271     2.938
-     u_port3             5332     2.549     2.703     2.820     0.271     2.961
-     flat                   -     2.527         -     2.903     0.376     3.048
+     top clk             1438     2.692     2.858     2.903     0.211     3.048
+     top aclk              99     2.747     2.754     2.759     0.012     2.897
+     u_port0             5332     2.566     2.720     2.837     0.271     2.979
+     u_port1             5332     2.560     2.714     2.831     0.271     2.973
+     u_port2             5332     2.556     2.710     2.827     0.271     2.969
+     u_port3             5332     2.571     2.724     2.842     0.271     2.984
+     flat                   -     2.556         -     2.903     0.346     3.048
+
 
    Clock taps at fast (ns)
      pin                 late     early    middle
-     u_port0            0.500     0.452     0.476
-     u_port1            0.516     0.467     0.491
-     u_port2            0.499     0.452     0.476
-     u_port3            0.517     0.468     0.492
-     spread                 -         -     0.017
+     u_port0            0.524     0.475     0.500
+     u_port1            0.517     0.467     0.492
+     u_port2            0.515     0.466     0.491
+     u_port3            0.526     0.476     0.501
+     spread                 -         -     0.010
    Register insertion at fast (ns)
      group          registers       min      mean       max      skew latest late
-     top clk             1438     1.155     1.230     1.272     0.117     1.336
-     top aclk              99     1.152     1.156     1.163     0.010     1.221
-     u_port0             5332     1.137     1.205     1.283     0.146     1.348
-     u_port1             5332     1.152     1.221     1.299     0.146     1.364
-     u_port2             5332     1.137     1.205     1.283     0.146     1.347
-     u_port3             5332     1.154     1.222     1.300     0.146     1.365
-     flat                   -     1.137         -     1.300     0.163     1.365
+     top clk             1438     1.148     1.231     1.271     0.122     1.334
+     top aclk              99     1.150     1.157     1.162     0.012     1.221
+     u_port0             5332     1.161     1.229     1.307     0.146     1.373
+     u_port1             5332     1.153     1.222     1.300     0.146     1.365
+     u_port2             5332     1.152     1.220     1.298     0.146     1.363
+     u_port3             5332     1.162     1.231     1.309     0.146     1.374
+     flat                   -     1.148         -     1.309     0.160     1.374
 
    PASS taps within 0.15 ns, insertion within 4.6 ns, skew within 0.5 ns in a partition and 0.8 ns flat
 
@@ -463,10 +466,10 @@ On another layout the script takes the files directly, for example::
 The exit status is 1 when a limit is missed or a session gives no figure.
 
 ``scripts/htree_layers.py`` checks that each trunk net has at least 90% of
-its length on its planned layer. On the layout of clean-3 after the ECO round it
+its length on its planned layer. On the layout of clean-4 after the ECO round it
 gave ``PASS``:
 
-.. list-table:: H-tree layers, run clean-3
+.. list-table:: H-tree layers, run clean-4
    :header-rows: 1
    :widths: 26 14 20 40
 
@@ -479,8 +482,8 @@ gave ``PASS``:
      - 98.3 to 99.7%
      - TopMetal1
    * - ``clk_spine``
-     - 832
-     - 94.2%
+     - 817
+     - 96.2%
      - Metal5
    * - ``clk_west_half``, ``clk_east_half``
      - 382, 401
@@ -521,15 +524,15 @@ partition and 1.0% in the top grid, because the drops of the two levels add.
      - Measured
    * - ``fhlt_port``
      - 1.5%
-     - 0.061% (0.73 mV) in run clean-3
+     - 0.061% (0.73 mV) in run clean-4
    * - ``fhlt_core`` grid
      - 1.0%
-     - 0.375% (4.50 mV) in run clean-3
+     - 0.373% (4.47 mV) in run clean-4
 
 The kit's rule TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um
 over more than 50 um of run. No TopMetal2 line of the core is wider than
 5 um, so the rule never applies inside it (``scripts/tm2_spacing.py`` on
-clean-3: ``PASS``, 109 TopMetal2 shapes, none over 5 um wide). A chip grid
+clean-4: ``PASS``, 109 TopMetal2 shapes, none over 5 um wide). A chip grid
 with wider TopMetal2 beside the core must keep the 5 um. The check runs on
 any GDS, with a Python that has KLayout's ``klayout.db``::
 
@@ -590,7 +593,7 @@ Scan is full scan with clock gating. The clock gates' test enable is
 ``scan_en``, so all clocks run in shift, and the SRAMs are not in the chains.
 The chains are stitched by location in the flow.
 
-.. list-table:: Scan chains, run clean-3 (scripts/scan_shift.sh on the routed top)
+.. list-table:: Scan chains, run clean-4 (scripts/scan_shift.sh on the routed top)
    :header-rows: 1
    :widths: 28 26 12 14
 
@@ -621,8 +624,9 @@ Flat timing
 -----------
 
 Flat timing reads the final netlists of both levels with the SPEF of each,
-and times every mode at both corners, one sta session each and all four side
-by side. It runs from the project root::
+joined into one SPEF of the whole core (``scripts/flat_spef.py``, below), and
+times every mode at both corners, one sta session each and all four side by
+side. It runs from the project root::
 
    make flat-timing
 
@@ -653,6 +657,14 @@ and the SRAM's Liberty at each corner from ``FLOW_HOME`` and ``PDK_ROOT``, and
      - one session in the foreground, for example ``func`` and ``fast``
    * - ``PDK_ROOT``, ``FLOW_HOME``
      - kit and flow, ``FLOW_HOME`` is ``/opt/orfs/flow`` unless set
+   * - ``FLAT_SPEF_slow``, ``FLAT_SPEF_fast``
+     - a whole-core SPEF to read as it is, in place of the one joined from both levels'
+   * - ``FLAT_VIEWS=model``, ``FLAT_VIEWS=top_model``
+     - the top with each partition as its Liberty model (``FLAT_MODEL_slow``, ``FLAT_MODEL_fast``), or the top's own model in a wrapper (``FLAT_TOP_MODEL_slow``, ``_fast``); by default the views in ``build/views``
+   * - ``FLAT_BUDGETS_AT_PORT=1``
+     - port budgets counted from the clock's edge at its port; negative slack then fails nothing
+   * - ``FLAT_CONTEXT_slow``, ``FLAT_CONTEXT_fast``
+     - the context that the models' pins are checked against, ``constraints/fhlt_port_context_CORNER.sdc`` unless set
 
 On the hand-off views the SPEF files are named by corner, so each level gets a
 folder of links with sign-off's names::
@@ -674,7 +686,7 @@ worst hold endpoints, a ``HOLD_CLASS`` line for each hold class and a
 stops the session. Any negative slack, failed session, or missing class or
 group line makes the exit status 1.
 
-.. list-table:: Flat timing, run clean-3
+.. list-table:: Flat timing, run clean-4
    :header-rows: 1
    :widths: 14 14 24 24 24
 
@@ -685,32 +697,37 @@ group line makes the exit status 1.
      - TNS (ns)
    * - func
      - slow
-     - +0.385
-     - +0.255
+     - +0.357
+     - +0.257
      - 0
    * - func
      - fast
-     - +1.044
-     - +0.059
+     - +1.034
+     - +0.062
      - 0
    * - shift
      - slow
-     - +3.272
-     - +0.255
+     - +3.131
+     - +0.257
      - 0
    * - shift
      - fast
-     - +3.739
-     - +0.059
+     - +3.700
+     - +0.062
      - 0
 
-The worst setup path is inside ``u_port1`` (``u_regs``), at the
-partition's own sign-off figure (+0.385 ns, clean-3). The worst hold is a scan
-path at the fast corner. The worst hold of each class is below. The shift mode
-gives the same slack for every class, and the endpoint counts are those of
-func at the slow corner.
+The worst setup path is the top's, from ``s_axi_aresetn`` to
+``s_axi_arready`` (a path without a register, see below), at the top's own
+sign-off figure (+0.357 ns, clean-4). The worst hold is a scan path inside a
+partition at the fast corner. The worst hold of each class is below. The
+shift mode gives the same slack for every class, and the endpoint counts are
+those of func at the slow corner. Every net has its parasitics in these
+sessions; release 1.0's flat timing, without those of the nets across the
+partitions' edges, read the TX inputs, RX inputs and port links 12, 65 and
+100 ps worse and the stations 40 ps better on the same layouts (design review
+CC-16).
 
-.. list-table:: Flat hold by class, run clean-3
+.. list-table:: Flat hold by class, run clean-4
    :header-rows: 1
    :widths: 22 12 11 11 44
 
@@ -721,71 +738,178 @@ func at the slow corner.
      - Worst endpoint at the fast corner
    * - scan
      - 22,875
-     - +0.255
-     - +0.059
+     - +0.257
+     - +0.062
      - ``u_port0/u_stats/u_seq/check_distance[2]/SCD``
    * - other
-     - 22,526
-     - +0.356
+     - 22,482
+     - +0.364
      - +0.100
-     - ``u_axi/req_wdata[28]/D``
-   * - port links (port registers)
-     - 21,252
-     - +0.445
-     - +0.144
-     - ``u_link0/rdata[23]/D``
-   * - RX inputs
-     - 264
-     - +0.496
-     - +0.158
-     - ``u_port1/u_rx/word[57]/D``
-   * - TX inputs
-     - 264
-     - +0.538
-     - +0.163
-     - ``u_port1/u_tx/stage1_data[44]/D``
+     - ``u_axi/strobe_ok/D``
    * - pass-through stations
      - 1,384
-     - +0.624
-     - +0.188
-     - ``u_port1/u_station/cap_out_data[102]/D``
+     - +0.435
+     - +0.122
+     - ``u_port0/u_station/cap_out_data[89]/D``
+   * - TX inputs
+     - 264
+     - +0.547
+     - +0.154
+     - ``u_port3/u_tx/stage1_data[14]/D``
    * - time bus
      - 1,056
-     - +0.619
-     - +0.201
-     - ``u_link2/port_tod_ns[61]/D``
+     - +0.777
+     - +0.227
+     - ``u_link3/port_tod_ns[13]/D``
+   * - RX inputs
+     - 264
+     - +0.662
+     - +0.229
+     - ``u_port0/u_rx/word[9]/D``
+   * - port links (port registers)
+     - 21,296
+     - +0.680
+     - +0.248
+     - ``u_link2/rdata[21]/D``
 
 The requirements name three classes of known risk. The time bus and the port
 registers (port links) between the spine and the partitions pass with at
-least +0.144 ns of hold, and the pass-through stations across the channel
-with +0.188 ns. The path from a station to its neighbour's across the arm was
-planned at about 6.5 of the 7.89 ns that a cycle leaves (specification, Port
-budgets). The capture pins have the least setup slack of the partition's
-functional pins in the pin-group table, +1.427 ns on ``cap_in_*`` and
-+2.084 ns on ``cap_out_*``.
+least +0.227 ns of hold at the fast corner, and the pass-through stations
+across the channel with +0.122 ns. The path from a station to its
+neighbour's across the arm was planned at about 6.5 of the 7.89 ns that a
+cycle leaves (specification, Port budgets). The capture pins have the least
+setup slack of the partition's functional pins in the pin-group table,
++1.600 ns on ``cap_in_*`` and +2.207 ns on ``cap_out_*``.
 
-The partition's timing model reads the hold of the paths into a partition
-about 0.14 ns better than flat timing does (trial t5: +0.089 ns against
--0.048 ns on the TX inputs at the fast corner). The top's ECO round
-(``flow/scripts/eco.tcl``) therefore sets a hold uncertainty of 0.25 ns at the
-four partitions' clock pins in its own session, the SDC's 0.05 ns and 0.2 ns
-for that gap, and repairs the paths into the partitions against it. The
-written constraints keep the SDC's 0.05 ns, and in run clean-3 the round added
-123 hold cells and took the TX inputs to +0.163 ns flat.
+The top's ECO round (``flow/scripts/eco.tcl``) repairs hold against the
+SDC's own 0.05 ns of uncertainty at every clock pin; until release 1.0 it
+added 0.2 ns at the partitions' clock pins for the partition's timing model,
+which read hold into a partition better than flat timing (next section).
 
 Two more points matter to the chip. ``s_axi_aresetn`` gates the slave's READY
 and VALID outputs on a path without a register (``signoff/fhlt_core.toml``,
 crossings), so the input and output budgets of 7.3 ns each meet on one path
-of the 16.276 ns aclk period. It is the top's thinnest port group, +0.405 ns
-from ``s_axi_aresetn`` to ``s_axi_arready`` at the slow corner. And the flat
-sessions of clean-3 found 2,368 drivers without parasitics and 181 partly
-annotated ones. Of the first, 2,102 are the tree builder's dummy clock loads,
-whose outputs drive nothing, and 256 are SRAM data outputs inside the
-partitions. The second are nets that cross a partition's edge, the clock
-stubs among them, whose part inside the partition has no parasitics in the
-flat session. Those wires are timed without their load there, so flat timing
-is slightly optimistic on them; the partition's own sign-off times them with
-its extraction.
+of the 16.276 ns aclk period; it is one of the top's thinnest port groups
+(pin-group tables). And every flat session checks its parasitics: each
+driver with a load has a network, none is annotated in part, and the drivers
+without one are listed by class (``ANNOTATION`` lines): the tree builder's
+2,096 dummy clock loads (run clean-4; 2,102 in clean-3), the 256 outputs of the SRAMs' unused B ports and 10
+top inputs that nothing reads, none of them with a load. The session fails
+otherwise.
+
+The parasitics come from ``scripts/flat_spef.py``, which writes one SPEF of
+the whole core from the top's SPEF and the partition's (one copy per
+instance) into ``FLAT_OUT/spef``. A net that crosses a partition's edge is
+one network there, joined at the partition's pin; read one SPEF a level, it
+would have a network on each side of the pin that the timer joins to
+neither, so that the driver saw only its own side and the loads beyond the
+pin had no wire (release 1.0 read flat timing so). The antenna diodes, which
+the netlists leave out, stay in their nets as nodes with their pin
+capacitance. ``FLAT_SPEF_slow`` and ``FLAT_SPEF_fast`` name another file.
+
+Timing models against flat timing
+---------------------------------
+
+An integrator times the chip with the Liberty models of ``build/views``.
+``make model-timing`` compares three timings of the same layouts, each
+mode at each corner, with the port budgets counted from the clock's edge at
+its port (``FLAT_BUDGETS_AT_PORT=1``; a model has no registers whose mean
+arrival the budgets could count from, and the mean of a top with models leaves
+the partitions' registers out, so only the clock's edge is the same
+reference in all three):
+
+- the core flat, every net with its parasitics;
+- ``fhlt_core`` with each partition as its model (``FLAT_VIEWS=model``);
+- ``fhlt_core``'s own model in a wrapper with its ports
+  (``FLAT_VIEWS=top_model``).
+
+``scripts/model_table.py`` then writes, for every pin group and check, the
+worst slack through the group flat and through the model
+(``doc/generated/model_against_flat.rst``). A model agrees where it reads at
+most 20 ps better than flat timing, or worse. Slacks are low or negative in
+this table because the budgets count from the clock's edge and not from the
+registers' mean arrival; only the differences matter.
+
+Two causes made the models of release 1.0 read better than flat timing,
+found term by term on clean-3's layouts (trial m1, design review CC-15):
+
+- ``write_timing_model`` leaves the SDC's 5% OCV derates out of the model (it
+  writes the same file with and without them). The top derates a model's
+  delay arcs as it derates its own cells, but not a check, so every setup and
+  hold check of a partition's input lost 5% of the inner clock insertion and
+  of the inner data path: the recovery check of ``rst_n`` read 1.830 ns
+  where the derated paths give 2.067 ns, and an RX input's hold check
+  0.767 ns where they give 0.887 ns (slow corner).
+- A check is one value, taken at the input transitions of the model's
+  session, which were ideal; the top gives the partition's pins up to 0.3 ns
+  on the TX, RX and capture inputs, 0.75 ns on the register bus and 1.4 ns
+  on a scan input at the slow corner (clean-3), and its clock pin 0.21 to
+  0.27 ns. On ``rst_n`` the partition's input buffer (a ``buf_1`` with
+  0.17 pF) takes 0.92 ns in flat timing at the 0.31 ns that the top gives it.
+
+Both are fixed in ``flow/scripts/write_views.tcl``. Each check is written
+again as the tool's value plus the difference that the derates make on the
+session's own worst paths (setup: the late data path and the early clock;
+hold: the early data path and the late clock). Without derates the same
+computation must give the tool's value within 2 ps, or the view is not
+written; it gives it 0.0000 ns apart on every check of both levels, but for
+four checks of the top that compare one clock with data that the other
+launches, where the tool counts the check's own period. And each model is
+written at the transitions of its context, ``constraints/fhlt_port_context_CORNER.sdc``,
+which ``scripts/port_context.py`` writes from the transitions that the top
+gives the partition's pins (``make port-context``): for the clock, each
+edge's range over the four copies widened by 15%, the early clock taken at
+its smallest and the late one at its largest; for each data pin group its
+largest transition plus 35%, and no smallest, so that an early path takes an
+ideal edge. A context only widens: renewed, each limit keeps the wider of its
+old and new value. Within it every check of the model is pessimistic.
+``make model-timing`` checks that the top's transitions lie inside it
+(``CONTEXT`` lines) and fails otherwise. The context was renewed twice: from
+trial d1's top, whose clock transitions left the first context's single
+values, and from trial d3's top, whose ``u_port2/scan_in[1]`` came at 1.11 ns
+where the context allowed 1.05 ns (slow corner). A later change of the top
+must run ``make port-context`` and commit the constraints and views again.
+
+Three gaps remain, each of the model format, and the table names them where
+a row is more than 20 ps optimistic; ``scripts/model_table.py`` holds each to
+a bound at each corner and fails a row over it:
+
+- ``clock_pin``: hold out of a partition (the groups ``txo``, ``cap_out`` and
+  ``inner_out``, and the top's ``p*_txo_*`` and ``cap_out_*`` through the
+  top's model) reads later through the model. A model's clock pin is one
+  capacitance (the partition's inner clock net, 0.26 pF), which loads the
+  top's H-tree tap as a lump where flat timing sees a distributed net behind
+  a resistance, and the clock-to-output arcs are characterised at the
+  context's largest clock transition; on clean-3's layouts (trial m2) 38 ps
+  of the 78 ps at the slow corner were the tap's delay into the lump.
+  Measured in clean-4: 0.031 ns fast and 0.087 ns slow through the
+  partition's model, 0.039 and 0.099 ns through the top's. Bound: 0.04 and
+  0.09 ns, 0.05 and 0.11 ns.
+- ``top_aclk``: the aclk groups of the top's own model (``s_axi_*`` hold,
+  ``scan_in[9]`` and ``scan_out[9]``) read up to the bound better at the slow
+  corner. The chip's driver of ``s_axi_aclk`` is not known to the model's
+  session, which characterises the pin at an ideal transition, where the
+  wrapper drives it from the SDC's driving cell; this term was not split
+  further. Measured in clean-4: 0.047 ns slow, within 20 ps fast. Bound:
+  0.02 ns fast, 0.06 ns slow.
+- ``max_delay``: in shift mode ``rst_n`` reaches the registers' resets
+  directly and is bounded by ``set_max_delay -ignore_clock_latency``. Flat
+  timing leaves the clock's insertion out of that bound; a model's check
+  holds the inner insertion, so the model reads these paths later by about
+  that insertion. Measured in clean-4: 0.68 ns fast and 1.50 ns slow into a
+  partition, 1.22 and 2.83 ns through the top's model. Bound: 0.8 and 1.7 ns,
+  1.3 and 2.9 ns.
+
+For the integrator: add the ``clock_pin`` bound to the hold uncertainty of
+paths that a partition's or the top's output launches (or time them flat),
+drive ``s_axi_aclk`` into the top's model with a transition near the SDC's
+driving cell or add the ``top_aclk`` bound to the aclk hold uncertainty, and
+time ``rst_n`` in shift mode flat. The top's ECO round needs none of these:
+the paths that a partition's output starts end at the top's registers and
+ports, which flat timing checks with full parasitics in every
+``make signoff``.
+
+.. include:: generated/model_against_flat.rst
 
 Hold buffers
 ------------
@@ -807,14 +931,16 @@ hold-buffers`` runs it on both levels after their ECO round::
      - Share
    * - ``fhlt_port``
      - 8%
-     - 0.31% in run clean-3 (123 cells, 2,008.5 of 653,706.5 um2)
+     - 0.31% in run clean-4 (123 cells, 2,008.5 of 653,706.5 um2)
    * - ``fhlt_core``
      - 8%
-     - 1.05% in run clean-3 (125 cells, 2,041.2 of 193,571.1 um2)
+     - 0.99% in run clean-4 (118 cells, 1,926.9 of 193,821.5 um2)
 
-Of the top's 125 hold cells, 123 come from its ECO round, which repairs the
-paths into the partitions against a hold uncertainty of 0.25 ns at their
-clock pins. Run clean-2, without that uncertainty, had 2 (0.02%).
+The top's 118 hold cells come from the flow's own repair, which now reads
+the hold of the paths into the partitions through the derated models; its
+ECO round found nothing left to repair against the SDC's 0.05 ns. In
+release 1.0 (run clean-3) 123 of the top's 125 hold cells came from the ECO
+round, against 0.25 ns of hold uncertainty at the partitions' clock pins.
 
 Views
 -----
@@ -836,7 +962,7 @@ target of ``flow/orfs.mk``, after each level's ``views`` target):
    * - ``LEVEL.v``
      - final netlist
    * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing model of each corner, written one corner a session and without the ports' driving cell
+     - timing model of each corner, written one corner a session and without the ports' driving cell; its checks carry the OCV derates, and the partition's are written at the top's transitions (Timing models against flat timing)
    * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - sign-off's extraction of each corner
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
@@ -844,9 +970,10 @@ target of ``flow/orfs.mk``, after each level's ``views`` target):
 
 The port delays of the SDC views count from the clock pin of a register at
 the mean arrival (``-reference_pin``), so they are read with the level's
-netlist. The top's models are written through the partition's, so their
-hold into a partition is the model's figure, and flat timing is the check
-for it. ``scripts/views_manifest.py`` then writes ``build/views/MANIFEST.txt``
+netlist. The top's models are written through the partition's, and the
+models' agreement with flat timing is in Timing models against flat timing.
+The GDS files are written without dates, so equal layouts give equal
+checksums in the manifest. ``scripts/views_manifest.py`` then writes ``build/views/MANIFEST.txt``
 with the size and sha256 of every file, the revision and the run named by
 ``RUN_NAME``.
 
@@ -854,5 +981,6 @@ The text views carry a first line that names their generator. The LEF,
 Liberty and SDC of both levels and the top's netlist are committed in
 ``views/`` (the partition's netlist of 5.6 MB stays built). Sign-off's
 rebuilt check compares each committed view with the fresh build in
-``build/views``. The committed top views were written by trial t5c and the
-partition's by run clean-2, and run clean-3's build equals them.
+``build/views``. The committed views of release 1.1 were written by trial d4
+(the partition's layout is clean-3's, the top was built on the new models),
+and run clean-4's build equals them.
