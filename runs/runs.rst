@@ -3,8 +3,9 @@ Runs
 
 One row per run that reached a stage worth recording. ``signoff.csv`` beside
 this file is written by ``make signoff RECORD=--record`` and holds the
-figures of both levels' sign-off runs in run clean-2, which run clean-3
-repeats within 2%. Timing is at the slow
+figures of both levels' sign-off runs: the partition's from run clean-2,
+which runs clean-3 and clean-4 repeat within 2%, and the top's from trial
+d4's build (recorded once for release 1.1), which run clean-4 repeats. Timing is at the slow
 corner (setup) and the fast corner (hold), from the flow's own reports at the
 stage named. Hold before the clock tree is taken with ideal clocks and is not
 repaired yet. Area is the standard-cell area without the SRAMs.
@@ -285,6 +286,54 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 193,571
+   * - fhlt_core d1 (top from the floorplan on the derated partition models, first context; ECO against the SDC's 0.05 ns)
+     - GDS, views
+     - sign-off extraction +0.237
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 193,300
+   * - fhlt_core d2 (second context: clock transitions as ranges)
+     - GDS
+     - sign-off extraction +0.014 (register fabric)
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - not read
+   * - fhlt_core d3 (d2 with the ECO's setup margin of 0.2 ns: one cell resized)
+     - GDS, views
+     - ECO round +0.353
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - not read
+   * - fhlt_core d4 (third context, widened; wrote the committed views and the top's record)
+     - GDS, views
+     - sign-off +0.357
+     - 0
+     - sign-off +0.088
+     - 0
+     - 0
+     - 193,822
+   * - fhlt_port clean-4 (make signoff in a fresh clone beside the locked limits, release 1.1)
+     - GDS, SIGNOFF PASS
+     - sign-off +0.385
+     - 0
+     - sign-off +0.029
+     - 0
+     - 0
+     - 653,707
+   * - fhlt_core clean-4 (make signoff in a fresh clone beside the locked limits, release 1.1)
+     - GDS, SIGNOFF PASS
+     - sign-off +0.357
+     - 0
+     - sign-off +0.088
+     - 0
+     - 0
+     - 193,822
 
 From the clock tree on, the figures come from a session of our own on the
 stage's database with both corners loaded, with placement or global-route
