@@ -39,10 +39,22 @@ Outline
    * - Ring of standard-cell rows at the die edge
      - 40 um
      - ``flow/fhlt_core/config.mk``
+   * - Partition utilization at the floorplan
+     - 54.0%
+     - run streams4
+   * - Partition utilization, routed
+     - 67.7%
+     - run clean-1
 
 The width is 2 x 1,480 + 90 + 2 x 40 um and the height 2 x 967.68 + 170 +
 2 x 40 um. With the partitions' origins below, the channels and the ring
-come out within 0.4 um of these values.
+come out within 0.4 um of these values, and there are no other channels
+between the partitions.
+
+The outline was measured at the RTL freeze, and the die-area goals of both
+levels hold it to a band narrower than one row or one site column. The RTL
+is frozen as well. A later RTL change needs a reason from a report, a review
+or a failing test, and gets a run record of its own.
 
 .. list-table:: Partitions in the top (final DEF of clean-4)
    :header-rows: 1
@@ -824,9 +836,10 @@ reference in all three):
   (``FLAT_VIEWS=top_model``).
 
 ``scripts/model_table.py`` then writes, for every pin group and check, the
-worst slack through the group flat and through the model
-(``doc/generated/model_against_flat.rst``). A model agrees where it reads at
-most 20 ps better than flat timing, or worse. Slacks are low or negative in
+worst slack through the group flat and through the model into
+``build/flat_timing/model_against_flat.rst``. The copy in these notes
+(``doc/generated/model_against_flat.rst``) is run clean-4's. A model agrees
+where it reads at most 20 ps better than flat timing, or worse. Slacks are low or negative in
 this table because the budgets count from the clock's edge and not from the
 registers' mean arrival; only the differences matter.
 
@@ -981,6 +994,40 @@ The text views carry a first line that names their generator. The LEF,
 Liberty and SDC of both levels and the top's netlist are committed in
 ``views/`` (the partition's netlist of 5.6 MB stays built). Sign-off's
 rebuilt check compares each committed view with the fresh build in
-``build/views``. The committed views of release 1.1 were written by trial d4
-(the partition's layout is clean-3's, the top was built on the new models),
-and run clean-4's build equals them.
+``build/views``, so a change that moves a view must commit it again.
+``make signoff`` builds the views as well. The committed views of release
+1.1 were written by trial d4 (the partition's layout is clean-3's, the top
+was built on the new models), and run clean-4's build equals them.
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - SystemVerilog RTL, one module per file
+   * - ``model/``, ``tb/``
+     - the reference model and the self-checking top-level testbench
+   * - ``constraints/``
+     - the SDC of each level and mode (``func``, ``shift``) and the flow's SDC
+   * - ``flow/``
+     - the OpenROAD-flow-scripts configuration of each level and the project's Tcl hooks
+   * - ``signoff/``
+     - the sign-off configurations, the specification's limits and the open items
+   * - ``scripts/``
+     - the project's own checks and report scripts
+   * - ``views/``
+     - the committed text views of both levels (LEF, Liberty, SDC and the top's netlist), written by ``make views``
+   * - ``doc/``
+     - specification, interface, verification plan, design review and these notes
+   * - ``runs/``
+     - the run table, the run records and the layout pictures
+   * - ``tests/``
+     - the benches of the own checks (``four_state/``, ``scan_shift/``) and, in ``tests/cases/``, the test inputs that the project writes
+
+Nothing in ``tests/`` is taken from elsewhere, so there is no
+``tests/fixtures/``.

@@ -178,3 +178,8 @@ their header's date only.
 Not checked by this release: density (sign-off's note "density was not
 checked" on both levels), and the inside of the partitions at the top's DRC,
 which reads them as black boxes passed by the partition's own run.
+
+Nothing was open in ``signoff/pending``. The weaknesses known at this release
+are the open items listed at revision 12575fb. The views of the release are
+``make views`` from that revision, and their text views are the ones
+committed in ``views/`` there. Release 1.1 replaces this release.

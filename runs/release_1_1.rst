@@ -168,8 +168,141 @@ check found every committed view equal to the fresh build (6 of 6 for the
 partition, 7 of 7 for the top). The GDS files carry no date: the top's GDS of
 trial d4's build and of clean-4 have one sha256 (8c8cca01...), and so do the
 partition's (c05c0aba...), which the builds of clean-2 and clean-3 give too
-once written again without dates.
+once written again without dates (``scripts/gds_no_date.py``). The views of
+the release are ``make views`` from revision 8b1df39, and their text views
+are the ones committed in ``views/``.
 
 Not checked by this release: density (sign-off's note "density was not
 checked" on both levels), and the inside of the partitions at the top's DRC,
 which reads them as black boxes passed by the partition's own run.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes the hand-off timing models, flat timing and the top,
+which was rebuilt on the new models. The partition's layout is release 1.0's
+(final DEF byte for byte), and its Liberty views change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Change
+     - Reason
+     - Revision, run
+   * - Every setup and hold check of the partition's and the top's Liberty
+       carries the SDC's 5% OCV derates, and the partition's models are
+       written at the transitions that the top gives its pins
+       (``constraints/fhlt_port_context_*.sdc``)
+     - ``write_timing_model`` leaves the derates out and characterises at
+       ideal transitions, so the models of release 1.0 read checks into a
+       partition up to 0.15 ns better than flat timing (design review CC-15)
+     - 8faad4f, 4336994; clean-4
+   * - The top is rebuilt from the floorplan on those models. Its LEF is
+       unchanged, and its Liberty, SDC and netlist views change.
+     - The top is built and repaired with the partition's models. Its ECO
+       round repairs against the SDC's own 0.05 ns of hold uncertainty
+       (release 1.0 added 0.2 ns) and setup up to 0.2 ns, since a path of
+       the register fabric had 0.014 ns in trial d2.
+     - 39abcaa; trial d4, clean-4
+   * - Flat timing with every net's parasitics (``scripts/flat_spef.py``),
+       failing on any driver that has a load and no parasitics
+     - Release 1.0 left the inner part of 181 nets across the partitions'
+       edges and the antenna diodes without parasitics (CC-16).
+     - ca7cdba; clean-4
+   * - ``make model-timing`` compares the models with flat timing by pin
+       group
+     - An integrator's timing with the views must agree with the block's own.
+     - 39abcaa; clean-4
+   * - The trunk's nets and buffers are held from the tree stage's repair
+       too
+     - That repair could still put a buffer on a trunk net (CC-13).
+     - 39abcaa; clean-4
+   * - GDS files are written without dates
+     - Their checksums did not repeat (CC-17).
+     - 39abcaa; clean-4
+   * - The top's figures in ``runs/signoff.csv`` are recorded once from trial
+       d4's build
+     - The rebuilt top moved ``excepted_endpoints`` from 2,918 to 2,952 and
+       setup from +0.431 to +0.357 ns, and the record check failed on the
+       first.
+     - 8b1df39
+
+What make signoff runs
+----------------------
+
+``make signoff`` rebuilds every level from a clean checkout to GDS, writes
+the hand-off views and signs both levels off. The partition is built first,
+and ``signoff`` extracts its routed layout. The partition's ECO round
+(``flow/scripts/eco.tcl``) repairs what is left on that extraction, including
+a diode at each gate that the stricter antenna deck marks. Its result, the
+partition's ``eco`` variant, is extracted again and gives the views that the
+top is built on.
+
+The partition's sign-off run then goes on beside the top's flow and the top's
+ECO round. That round repairs hold against the SDC's own uncertainty through
+the partitions' models, and setup below a margin of 0.2 ns. The top's
+sign-off run goes on beside the project's own checks, which are the
+four-state run, scan shift through all ten chains, the floorplan check, the
+tap report, the hold-buffer share, TopMetal2 spacing, flat timing with every
+net's parasitics and the slack per pin group, the hand-off models against
+flat timing, the H-tree layers and the stricter antenna deck on both GDS
+files.
+
+The sign-off runs compare their figures with ``runs/signoff.csv``, and with
+``RECORD=--record`` they write them there. ``build/`` holds every result and
+may be a link to a cache folder. The target is not part of CI.
+
+Weaknesses kept at this release
+-------------------------------
+
+``signoff/pending`` is empty and no check is waived. The weaknesses below
+fail no check.
+
+The hand-off models keep three gaps of the Liberty format, each named with
+its term and held to a bound by ``make model-timing`` (integration notes,
+Timing models against flat timing, which give the integrator these figures):
+
+- Hold out of a partition reads up to 0.04 ns (fast) and 0.09 ns (slow)
+  better through its model than flat timing, and up to 0.05 and 0.11 ns
+  through the top's model, because the clock pin is one lumped capacitance.
+- The aclk groups of the top's model read up to 0.06 ns better at the slow
+  corner. Its ``s_axi_aclk`` pin is characterised at an ideal transition, and
+  this term was not split further.
+- In shift mode ``rst_n``, bounded by ``set_max_delay
+  -ignore_clock_latency``, reads later by the inner clock insertion, up to
+  1.7 ns into a partition and 2.9 ns through the top's model.
+
+Our own sign-off is not affected by these gaps. The partitions' outputs end
+at the top's registers and ports, which flat timing checks with every net's
+parasitics in each ``make signoff``.
+
+The models are written at the transitions that one top gives the partition's
+pins. The context widens each time it is renewed, and ``make model-timing``
+fails when a new top leaves it. A later top must still renew it with ``make
+port-context`` and commit the views again.
+
+The top's clk registers are clocked 0.141 ns after the partitions' mean
+insertion at the slow corner and 0.006 ns after it at the fast corner
+(clean-4), over the 50 ps that the plan aims at for the slow corner. Read
+again with every net's parasitics, the offset still does not bind. The worst
+class at the fast corner is scan inside the partitions (+0.062 ns), which the
+offset does not move, and the classes it moves pass with room: port links
++0.248 ns and the time bus +0.227 ns of hold at the fast corner, and
++3.169 ns of setup from the top's registers into the partitions at the slow
+corner. A balance on global routes (trial h2) missed its own estimate by
+0.088 ns in release 1.0, and no run has shown a better balance since, so the
+offset stays (design review CC-19).
+
+During global routing the ``s_axi_aclk`` port net stays a clock net. The
+aclk clock is defined on the port, so the router reads the port's net as a
+clock net whatever is disabled behind it. Typing it as a signal would need
+the clock removed during the call, along with every constraint that names
+it. The net runs 177 um on TopMetal1 at the south edge to the root buffer,
+away from the trunk, and the H-tree layer check would catch a change (design
+review CC-11).
+
+The release runs leave the kit's extra DRC rules out at this size, and
+clean-4's own top sign-off ran them. Sign-off does not check density at
+either level. The clock-pin slew script is not needed, because no SDC limits
+the slew on clock paths.
