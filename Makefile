@@ -2,7 +2,8 @@
 #
 #   make test       the landing checks (CI)
 #   make views      the hand-off views of both levels in build/views
-#   make signoff    every level from a clean checkout to GDS, the views, then sign-off
+#   make signoff    release 1.1 rebuilt from a clean checkout, the statistics-pair
+#                   ECO on it, the views of release 1.2, then sign-off
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
@@ -24,6 +25,20 @@ CORE_PARTITION_HOLD_UNCERTAINTY ?=
 # Setup margin of the top's ECO round: the top built on the release 1.1
 # models left 0.014 ns on a path inside the register fabric (trial d2)
 CORE_ECO_SETUP_MARGIN ?= 0.2
+# Release 1.2: the statistics-pair change as an ECO on release 1.1's routed
+# partition, with the top's layout as released. These are what the own checks
+# and the hand-off read.
+PORT_FINAL = build/fhlt_port/results/ihp-sg13g2/fhlt_port/pair
+CORE_FINAL = build/fhlt_core/results/ihp-sg13g2/fhlt_core/pair
+PORT_FINAL_SPEF = build/signoff/fhlt_port_pair/parasitics
+CORE_FINAL_SPEF = build/signoff/fhlt_core_pair/parasitics
+FINAL_VIEWS = build/views_pair
+export FLAT_NETLIST_fhlt_port = $(CURDIR)/$(PORT_FINAL)/6_final.v
+export FLAT_NETLIST_fhlt_core = $(CURDIR)/$(CORE_FINAL)/6_final.v
+export FLAT_PARASITICS_fhlt_port = $(CURDIR)/$(PORT_FINAL_SPEF)
+export FLAT_PARASITICS_fhlt_core = $(CURDIR)/$(CORE_FINAL_SPEF)
+$(foreach corner,slow typ fast,$(eval export FLAT_MODEL_$(corner) = $(CURDIR)/$(FINAL_VIEWS)/fhlt_port/fhlt_port_$(corner).lib))
+$(foreach corner,slow typ fast,$(eval export FLAT_TOP_MODEL_$(corner) = $(CURDIR)/$(FINAL_VIEWS)/fhlt_core/fhlt_core_$(corner).lib))
 # RECORD=--record writes the sign-off figures into runs/signoff.csv
 RECORD ?=
 # Name of the run that the views' manifest and the budget table give
@@ -38,16 +53,17 @@ RUN_NAME ?= local
 test: ci-bench ci-coverage ci-flow ci-floorplan ci-early
 	@echo "landing checks: 5 passed, 0 failed"
 
-bench:
-	signoff run signoff/fhlt_core.toml --only lock,design,bench --out build/signoff/bench_core
+bench: pair-source
+	signoff run signoff/fhlt_core_pair.toml --only lock,design,bench --out build/signoff/bench_core
 
-ci-bench:
-	signoff run signoff/fhlt_core.toml --only lock,design,bench,mutants --out build/signoff/ci_core_bench
-	signoff run signoff/fhlt_port.toml --only lock,design,bench,mutants --out build/signoff/ci_port_bench
+# The bench, mutants and coverage of release 1.2, on the patched copy of the RTL
+ci-bench: pair-source
+	signoff run signoff/fhlt_core_pair.toml --only lock,design,bench,mutants --out build/signoff/ci_core_bench
+	signoff run signoff/fhlt_port_pair.toml --only lock,design,bench,mutants --out build/signoff/ci_port_bench
 
-ci-coverage coverage:
-	signoff run signoff/fhlt_core.toml --only coverage --out build/signoff/coverage_core
-	signoff run signoff/fhlt_port.toml --only coverage --out build/signoff/coverage_port
+ci-coverage coverage: pair-source
+	signoff run signoff/fhlt_core_pair.toml --only coverage --out build/signoff/coverage_core
+	signoff run signoff/fhlt_port_pair.toml --only coverage --out build/signoff/coverage_port
 
 # Partition through detailed placement, and the top's synthesis
 ci-flow:
@@ -63,7 +79,7 @@ ci-early:
 	signoff run signoff/fhlt_core.toml --early $(CORE_BASE)/1_2_yosys.v --out build/signoff/ci_core_early
 
 four-state:
-	scripts/four_state.sh $(PORT_BASE)/1_2_yosys.v $(CORE_BASE)/1_2_yosys.v
+	scripts/four_state.sh $(PORT_FINAL)/1_2_yosys.v $(CORE_BASE)/1_2_yosys.v
 
 # Full build, partition first: its views and GDS feed the top
 port-place:
@@ -130,26 +146,27 @@ own-checks: four-state scan-shift floorplan-check tap-report hold-buffers tm2-sp
 	htree-layers antenna-strict
 
 scan-shift:
-	openroad -no_init -exit scripts/write_netlist.tcl
+	NETLIST_ODB=$(PORT_FINAL)/6_final.odb openroad -no_init -exit scripts/write_netlist.tcl
 	scripts/scan_shift.sh build/fhlt_port/final.v
-	scripts/scan_shift.sh build/fhlt_port/final.v $(CORE_RESULTS)/6_final.v
+	scripts/scan_shift.sh build/fhlt_port/final.v $(CORE_FINAL)/6_final.v
 
 floorplan-check:
-	CHECK_ODB=$(PORT_RESULTS)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl
+	CHECK_ODB=$(PORT_FINAL)/6_final.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
 tap-report:
-	tclsh scripts/tap_report.tcl -odb $(CORE_RESULTS)/6_final.odb \
-	  -spef_slow build/signoff/fhlt_core_eco/parasitics/slow_1p08V_125C.spef \
-	  -spef_fast build/signoff/fhlt_core_eco/parasitics/fast_1p32V_m40C.spef \
-	  -port_spef_slow build/signoff/fhlt_port_eco/parasitics/slow_1p08V_125C.spef \
-	  -port_spef_fast build/signoff/fhlt_port_eco/parasitics/fast_1p32V_m40C.spef
+	tclsh scripts/tap_report.tcl -odb $(CORE_FINAL)/6_final.odb \
+	  -port_odb $(PORT_FINAL)/6_final.odb -port_parasitics $(PORT_FINAL)/6_final.spef -views $(FINAL_VIEWS)/fhlt_port \
+	  -spef_slow $(CORE_FINAL_SPEF)/slow_1p08V_125C.spef \
+	  -spef_fast $(CORE_FINAL_SPEF)/fast_1p32V_m40C.spef \
+	  -port_spef_slow $(PORT_FINAL_SPEF)/slow_1p08V_125C.spef \
+	  -port_spef_fast $(PORT_FINAL_SPEF)/fast_1p32V_m40C.spef
 
 hold-buffers:
-	HOLD_ODB=$(PORT_RESULTS)/6_final.odb openroad -no_init -exit scripts/hold_buffers.tcl
-	HOLD_ODB=$(CORE_RESULTS)/6_final.odb openroad -no_init -exit scripts/hold_buffers.tcl
+	HOLD_ODB=$(PORT_FINAL)/6_final.odb openroad -no_init -exit scripts/hold_buffers.tcl
+	HOLD_ODB=$(CORE_FINAL)/6_final.odb openroad -no_init -exit scripts/hold_buffers.tcl
 
 tm2-spacing:
-	$${PYTHON_EXE:-python3} scripts/tm2_spacing.py $(CORE_RESULTS)/6_final.gds fhlt_core
+	$${PYTHON_EXE:-python3} scripts/tm2_spacing.py $(CORE_FINAL)/6_final.gds fhlt_core
 
 # Flat timing also gives the slack through each pin group, written as a table
 # for the integration notes
@@ -187,26 +204,114 @@ port-context:
 	  build/flat_timing/context/func_fast.log constraints
 
 htree-layers:
-	python3 scripts/htree_layers.py $(CORE_RESULTS)/6_final.def
+	python3 scripts/htree_layers.py $(CORE_FINAL)/6_final.def
 
 # The stricter antenna deck on both final GDS files, two threads each
 antenna-strict:
-	NUM_CORES=2 scripts/antenna_strict.sh $(PORT_RESULTS)/6_final.gds fhlt_port build/antenna_strict/fhlt_port
-	NUM_CORES=2 scripts/antenna_strict.sh $(CORE_RESULTS)/6_final.gds fhlt_core build/antenna_strict/fhlt_core
+	NUM_CORES=2 scripts/antenna_strict.sh $(PORT_FINAL)/6_final.gds fhlt_port build/antenna_strict/fhlt_port
+	NUM_CORES=2 scripts/antenna_strict.sh $(CORE_FINAL)/6_final.gds fhlt_core build/antenna_strict/fhlt_core
 
-# Every level from a clean checkout, then sign-off and the own checks
-# The partition's sign-off run goes on beside the top's flow, and the top's
+# Release 1.1 rebuilt, shown equal to its record
+release-1-1: core-eco
+	sha256sum --check runs/release_1_1_layouts.sha256
+
+# Release 1.2: the statistics-pair ECO
+# The RTL and bench change stands in eco/stats_pair.patch, applied to a copy
+# of rtl/, model/ and tb/, so that rtl/ keeps building release 1.1's layout.
+PAIR = build/stats_pair
+PAIR_SRC = $(PAIR)/src
+PAIR_RTL = $(patsubst rtl/%,$(CURDIR)/$(PAIR_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+PORT_PATCH = build/fhlt_port/results/ihp-sg13g2/fhlt_port/patch
+KIT_TYP_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYP_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: release-1-1 pair-source pair-synth pair-patch pair-port pair-core pair-views signoff-pair-port signoff-pair-core
+pair-source: $(PAIR_SRC)/done
+
+$(PAIR_SRC)/done: eco/stats_pair.patch $(wildcard rtl/*.sv model/*.sv tb/*.sv)
+	rm -rf $(PAIR_SRC)
+	mkdir -p $(PAIR_SRC)
+	cp -r rtl model tb $(PAIR_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(PAIR_SRC) < eco/stats_pair.patch
+	touch $@
+
+# The new RTL through the partition's own synthesis, as sign-off's files.synth
+pair-synth: $(PORT_FINAL)/1_2_yosys.v
+
+$(PORT_FINAL)/1_2_yosys.v: $(PAIR_SRC)/done
+	$(MAKE) -C flow/fhlt_port synth FLOW_VARIANT=pair NUM_CORES=$(PORT_THREADS) VERILOG_FILES="$(PAIR_RTL)"
+
+# The edits between the routed start and the new netlist
+pair-patch: $(PAIR)/edits.tcl
+
+$(PAIR)/edits.tcl: $(PORT_FINAL)/1_2_yosys.v $(PORT_RESULTS)/6_final.odb scripts/eco_patch.py scripts/flat_netlist.tcl
+	FLAT_IN=$(PORT_FINAL)/1_2_yosys.v FLAT_TOP=fhlt_port FLAT_OUT=$(PAIR)/new_flat.v \
+	  openroad -no_init -exit scripts/flat_netlist.tcl > $(PAIR)/flat_netlist.log
+	python3 scripts/eco_patch.py --liberty $(KIT_TYP_LIB) $(SRAM_TYP_LIB) --routed $(PORT_RESULTS)/6_final.v \
+	  --new $(PAIR)/new_flat.v --prefix eco_pair --tcl $@.tmp --report $(PAIR)/patch_report.txt \
+	  --frozen $(PAIR)/frozen_except.toml
+	diff -u signoff/fhlt_port_pair_except.toml $(PAIR)/frozen_except.toml
+	mv $@.tmp $@
+
+# The patch placed and routed on the start, then the partition's ECO round
+pair-port: build/fhlt_port/pair/done
+
+build/fhlt_port/pair/done: $(PAIR)/edits.tcl flow/scripts/patch.tcl flow/scripts/eco.tcl scripts/antenna_strict.sh
+	$(MAKE) -C flow/fhlt_port patch NUM_CORES=$(PORT_THREADS) PATCH_EDITS=$(CURDIR)/$(PAIR)/edits.tcl
+	-NUM_CORES=$(PORT_THREADS) scripts/antenna_strict.sh $(PORT_PATCH)/6_final.gds fhlt_port build/fhlt_port/pair/strict
+	signoff run signoff/fhlt_port_pair.toml --only parasitics -D variant=patch --out build/signoff/fhlt_port_patch
+	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=pair ECO_FROM=$(CURDIR)/$(PORT_PATCH) \
+	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_port_patch/parasitics \
+	  ECO_ANTENNA_RDB=$(CURDIR)/build/fhlt_port/pair/strict/antenna_strict.lyrdb
+	signoff run signoff/fhlt_port_pair.toml --only parasitics --out build/signoff/fhlt_port_pair
+	touch $@
+
+# The top as released, streamed again with the patched partition inside
+pair-core: build/fhlt_core/pair/done
+
+build/fhlt_core/pair/done: release-1-1 build/fhlt_port/pair/done
+	mkdir -p $(CORE_FINAL) build/fhlt_core/pair
+	cp $(CORE_RESULTS)/6_final.odb $(CORE_RESULTS)/6_final.def $(CORE_RESULTS)/6_final.v \
+	  $(CORE_RESULTS)/6_final.sdc $(CORE_RESULTS)/6_final.spef $(CORE_FINAL)/
+	$(MAKE) -C flow/fhlt_core orfs-do-gds FLOW_VARIANT=pair FHLT_PORT_VARIANT=pair NUM_CORES=$(CORE_THREADS)
+	klayout -b -r scripts/gds_no_date.py -rd gds=$(CORE_FINAL)/6_final.gds
+	signoff run signoff/fhlt_core_pair.toml --only parasitics --out build/signoff/fhlt_core_pair
+	touch $@
+
+# Hand-off views of release 1.2; the committed copies under views/ are
+# compared with these by sign-off
+pair-views: build/fhlt_core/pair/done
+	$(MAKE) -C flow/fhlt_port handoff NUM_CORES=$(PORT_THREADS) ECO_VARIANT=pair VIEW_VARIANT=pair \
+	  VIEWS=$(CURDIR)/build/fhlt_port/views_pair SIGNOFF_SPEF=$(CURDIR)/$(PORT_FINAL_SPEF) \
+	  HANDOFF=$(CURDIR)/$(FINAL_VIEWS)/fhlt_port HANDOFF_SPEF=$(CURDIR)/$(PORT_FINAL_SPEF) \
+	  HANDOFF_LOGS=$(CURDIR)/build/fhlt_port/handoff_pair
+	$(MAKE) -j3 -C flow/fhlt_core handoff NUM_CORES=$(CORE_THREADS) ECO_VARIANT=pair FHLT_PORT_VARIANT=pair \
+	  PORT_VIEWS=$(CURDIR)/build/fhlt_port/views_pair VIEWS=$(CURDIR)/build/fhlt_core/views_pair \
+	  VIEW_SPEF_DIR=$(CURDIR)/$(CORE_FINAL_SPEF) \
+	  HANDOFF=$(CURDIR)/$(FINAL_VIEWS)/fhlt_core HANDOFF_SPEF=$(CURDIR)/$(CORE_FINAL_SPEF) \
+	  HANDOFF_LOGS=$(CURDIR)/build/fhlt_core/handoff_pair
+	VIEWS_RUN=$(RUN_NAME) python3 scripts/views_manifest.py $(FINAL_VIEWS)
+
+signoff-pair-port: pair-views
+	signoff run signoff/fhlt_port_pair.toml
+
+signoff-pair-core: pair-views signoff-pair-port
+	signoff run signoff/fhlt_core_pair.toml
+
+# Release 1.1 rebuilt and checked against its record, the statistics-pair
+# ECO on it, then sign-off of release 1.2 and the own checks
+# The partition's sign-off run goes on beside the top's views, and the top's
 # beside the own checks; the top's run starts once the partition's has ended,
 # since it reads that verdict. Each sign-off run and own check runs even when
 # one before it has failed, and the target fails at the end if any did.
 signoff:
-	$(MAKE) views-port
+	$(MAKE) release-1-1
+	$(MAKE) build/fhlt_port/pair/done
 	status=0; \
-	signoff run signoff/fhlt_port.toml $(RECORD) > build/signoff_fhlt_port.log 2>&1 & port=$$!; \
-	$(MAKE) views-core || { wait $$port; exit 1; }; \
-	VIEWS_RUN=$(RUN_NAME) python3 scripts/views_manifest.py build/views || status=1; \
-	wait $$port || status=1; tail -3 build/signoff_fhlt_port.log; \
-	signoff run signoff/fhlt_core.toml $(RECORD) > build/signoff_fhlt_core.log 2>&1 & core=$$!; \
+	signoff run signoff/fhlt_port_pair.toml $(RECORD) > build/signoff_fhlt_port_pair.log 2>&1 & port=$$!; \
+	$(MAKE) pair-views || { wait $$port; exit 1; }; \
+	wait $$port || status=1; tail -3 build/signoff_fhlt_port_pair.log; \
+	signoff run signoff/fhlt_core_pair.toml $(RECORD) > build/signoff_fhlt_core_pair.log 2>&1 & core=$$!; \
 	$(MAKE) -k -j3 own-checks || status=1; \
-	wait $$core || status=1; tail -3 build/signoff_fhlt_core.log; \
+	wait $$core || status=1; tail -3 build/signoff_fhlt_core_pair.log; \
 	exit $$status

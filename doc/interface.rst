@@ -448,12 +448,12 @@ Offsets are within the port's window.
      - PORT_INFO
      - RO
      - see bits
-     - 1:0 ``port_id``; 11:8 STREAMS
+     - 1:0 ``port_id``; 11:8 STREAMS; bit 12 reads 1 (STATS_PAIR is present)
    * - 0x004
      - PORT_CTRL
      - RW
      - 0
-     - bit 0 TX_EN; bit 1 RX_EN; bit 2 HIST_RC: histogram reads clear the bin
+     - bit 0 TX_EN; bit 1 RX_EN; bit 2 HIST_RC: histogram reads clear the bin; bit 3 STATS_PAIR: SUM reads return the sum of the last COUNT read
    * - 0x008
      - PORT_STATUS
      - RO
@@ -625,6 +625,21 @@ The port has one upper-half latch. A read of any ``*_SUM_LO`` loads it with
 the upper half of the same sum in the same cycle, and a read of any
 ``*_SUM_HI`` returns it.
 
+The port also has one pair latch, which holds a 64-bit sum, the stream and
+kind (LAT or DV) that the sum belongs to, and a valid flag. While STATS_PAIR
+is set, a LAT_COUNT read that completes OKAY loads the latch with LAT_SUM of
+the same stream, taken in the same cycle as the count it returns, and a
+DV_COUNT read does the same with DV_SUM. The COUNT read leaves the upper-half
+latch alone. A following ``*_SUM_LO`` or ``*_SUM_HI`` read of that stream and
+kind returns the low or the high half of the pair latch and loads nothing, so
+repeated reads give the same values until the next COUNT read. Such a
+``*_SUM_LO`` read is answered from the latch without waiting for the
+statistics multiplexer. Every other SUM read is answered as with STATS_PAIR
+clear. We keep the pair latch invalid while STATS_PAIR is clear, so after
+STATS_PAIR is set it waits for the next COUNT read. A COUNT read with
+STATS_PAIR clear, a COUNT read that completes with SLVERR and a write to a
+stream block load nothing.
+
 Histogram access
 ~~~~~~~~~~~~~~~~
 
@@ -638,9 +653,9 @@ variation bins 64 to 127 at 128 bins per stream) are cleared after reset and
 can be read and written like any other bin.
 
 A write to a stream block is ignored and answered OKAY. An access to the block
-of a stream at or above STREAMS completes with SLVERR. ``*_SUM_HI`` reads 0
-until the first ``*_SUM_LO`` read after reset. STATS_CLEAR ignores the bits of
-streams at or above STREAMS.
+of a stream at or above STREAMS completes with SLVERR. A ``*_SUM_HI`` read
+that the pair latch does not answer reads 0 until the first ``*_SUM_LO`` read
+after reset. STATS_CLEAR ignores the bits of streams at or above STREAMS.
 
 Requests that meet
 ------------------
@@ -656,7 +671,15 @@ Requests that meet
    * - histogram write against updates
      - The write sets the value; updates that entered after it count on from it.
    * - statistics read against an update
-     - The value before or after the update; the order is free. LO and the latched HI belong to one cycle.
+     - The value before or after the update; the order is free. LO and the latched HI belong to one cycle. With STATS_PAIR set, a COUNT read and the SUM reads of its stream and kind that follow it belong to one cycle too.
+   * - SUM read after a COUNT read of another stream or of the other kind, STATS_PAIR set
+     - Answered as with STATS_PAIR clear. SUM_LO returns the live low half and loads the upper-half latch, and SUM_HI returns the upper-half latch. The pair latch keeps its contents and tag.
+   * - STATS_PAIR changed between the COUNT read and the SUM reads
+     - Clearing STATS_PAIR invalidates the pair latch, and setting it again leaves the latch invalid until the next COUNT read. A COUNT read made with STATS_PAIR clear loads nothing. In each case the SUM reads are answered as with STATS_PAIR clear.
+   * - STATS_CLEAR between the COUNT read and the SUM reads
+     - The pair latch is not touched, so the SUM reads return the sum that belongs to the count already read, both from before the clear. A clear in the cycle of the COUNT read leaves the latch with the sum that belongs to the returned count.
+   * - core reset between the COUNT read and the SUM reads
+     - The pair latch is invalid with contents 0 and STATS_PAIR is 0, so the SUM reads are answered as with STATS_PAIR clear.
    * - STATS_CLEAR against an update
      - The update is applied after the clear.
    * - placement write during traffic

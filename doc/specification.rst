@@ -226,6 +226,16 @@ sequence state and previous latency included. An update in the same cycle as
 the clear is applied after it, so none is lost. Histogram bins are not
 touched by ``STATS_CLEAR``.
 
+Release 1.2 adds paired statistics reads as an ECO. Software takes a stream's
+mean latency as ``LAT_SUM`` / ``LAT_COUNT``, and because the two are read in
+different cycles, under traffic they can come from different updates. With
+``STATS_PAIR`` set, a ``LAT_COUNT`` or ``DV_COUNT`` read copies the 64-bit sum
+of the same stream and kind, taken in the same cycle as the count, into the
+port's pair latch, and the SUM reads that follow return that copy. The
+register behaviour is given in the interface specification, sections Stream
+block and Requests that meet. With ``STATS_PAIR`` clear the port behaves as in
+release 1.1.
+
 Histograms
 ~~~~~~~~~~
 

@@ -47,7 +47,9 @@ netlist:
 # make -C flow/fhlt_port eco ECO_ANTENNA_RDB=$PWD/build/fhlt_port/eco/strict/antenna_strict.lyrdb
 # It reads the parasitics of the level's last sign-off run, so run that first.
 # A relative ECO_ANTENNA_RDB counts from the level's folder.
-ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/eco
+ECO_VARIANT ?= eco
+ECO_FROM ?= $(RESULTS)
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/$(ECO_VARIANT)
 ECO_PARASITICS ?= $(ROOT)/build/signoff/$(LEVEL)/parasitics
 ECO_HOLD_MARGIN ?= 0.0
 ECO_ANTENNA_RDB ?=
@@ -57,15 +59,33 @@ ECO_SETUP_MARGIN ?=
 .PHONY: eco
 eco:
 	mkdir -p $(WORK_HOME)/eco
-	ECO_BASE=$(RESULTS) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_BASE=$(ECO_FROM) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_ANTENNA_RDB=$(if $(ECO_ANTENNA_RDB),$(abspath $(ECO_ANTENNA_RDB))) ECO_DIODE=$(ECO_DIODE) \
 	  ECO_PARTITION_HOLD_UNCERTAINTY=$(ECO_PARTITION_HOLD_UNCERTAINTY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_REPORT=$(WORK_HOME)/eco/eco_report.txt \
-	  $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$(ORFS) FLOW_VARIANT=eco do-6_report
+	  ECO_REPORT=$(WORK_HOME)/$(ECO_VARIANT)/eco_report.txt \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=eco do-gds
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 	klayout -b -r $(ROOT)/scripts/gds_no_date.py -rd gds=$(ECO_RESULTS)/6_final.gds
+
+# Functional patch on the level after its ECO round, written as FLOW_VARIANT=patch
+# PATCH_EDITS is the edit list from scripts/eco_patch.py. The patched level
+# then takes an ECO round of its own (ECO_VARIANT, ECO_FROM).
+PATCH_FROM ?= eco
+PATCH_EDITS ?=
+PATCH_BIN_UTIL ?= 0.7
+PATCH_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/patch
+.PHONY: patch
+patch:
+	mkdir -p $(WORK_HOME)/patch
+	PATCH_BASE=$(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/$(PATCH_FROM) PATCH_EDITS=$(abspath $(PATCH_EDITS)) \
+	  PATCH_REPORT=$(WORK_HOME)/patch/patch_report.txt PATCH_CLOCK=clk PATCH_DIODE=sg13g2_antennanp PATCH_LEAF_FANOUT=8 PATCH_BIN_UTIL=$(PATCH_BIN_UTIL) \
+	  $(ORFS) FLOW_VARIANT=patch RUN_SCRIPT=$(ROOT)/flow/scripts/patch.tcl RUN_LOG_NAME_STEM=6_0_patch run
+	$(ORFS) FLOW_VARIANT=patch do-6_report
+	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=patch do-gds
+	klayout -b -r $(ROOT)/scripts/gds_no_date.py -rd gds=$(PATCH_RESULTS)/6_final.gds
 
 # Libraries and extraction corners of the timing views
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
@@ -93,10 +113,10 @@ handoff: views
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
 	cp $(ECO_RESULTS)/6_final.gds $(HANDOFF)/$(LEVEL).gds
-	{ echo "# $(GENERATED)"; cat $(WORK_HOME)/views/$(LEVEL).lef; } > $(HANDOFF)/$(LEVEL).lef
+	{ echo "# $(GENERATED)"; cat $(VIEWS)/$(LEVEL).lef; } > $(HANDOFF)/$(LEVEL).lef
 	{ echo "// $(GENERATED)"; cat $(ECO_RESULTS)/6_final.v; } > $(HANDOFF)/$(LEVEL).v
 	$(foreach corner,$(CORNER_NAMES), \
-	  { echo "/* $(GENERATED) */"; cat $(WORK_HOME)/views/$(LEVEL)_$(corner).lib; } > $(HANDOFF)/$(LEVEL)_$(corner).lib && \
+	  { echo "/* $(GENERATED) */"; cat $(VIEWS)/$(LEVEL)_$(corner).lib; } > $(HANDOFF)/$(LEVEL)_$(corner).lib && \
 	  cp $(HANDOFF_SPEF)/$($(corner)_CORNER).spef $(HANDOFF)/$(LEVEL)_$(corner).spef &&) true
 	$(foreach mode,$(MODES), \
 	  VIEW_KIND=sdc VIEW_CELL=$(LEVEL) VIEW_LIBS="$(slow_LIBS)" VIEW_SPEF=$(HANDOFF_SPEF)/$(slow_CORNER).spef \

@@ -112,17 +112,17 @@ reason = "the slave answers OKAY or SLVERR and never EXOKAY, so bit 0 of each re
 
 # Hand-off views: the committed text views equal the ones that make views builds
 [[rebuilt]]
-committed = "views/fhlt_core/fhlt_core.lef"
+committed = "views/release_1_1/fhlt_core/fhlt_core.lef"
 built = "build/views/fhlt_core/fhlt_core.lef"
 
 [[rebuilt]]
-committed = "views/fhlt_core/fhlt_core_*.lib"
+committed = "views/release_1_1/fhlt_core/fhlt_core_*.lib"
 built = "build/views/fhlt_core/fhlt_core_*.lib"
 
 [[rebuilt]]
-committed = "views/fhlt_core/fhlt_core_*.sdc"
+committed = "views/release_1_1/fhlt_core/fhlt_core_*.sdc"
 built = "build/views/fhlt_core/fhlt_core_*.sdc"
 
 [[rebuilt]]
-committed = "views/fhlt_core/fhlt_core.v"
+committed = "views/release_1_1/fhlt_core/fhlt_core.v"
 built = "build/views/fhlt_core/fhlt_core.v"

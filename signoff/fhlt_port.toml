@@ -66,13 +66,13 @@ reason = "the top bypasses the partition's registered reset in test mode, so the
 
 # Hand-off views: the committed text views equal the ones that make views builds
 [[rebuilt]]
-committed = "views/fhlt_port/fhlt_port.lef"
+committed = "views/release_1_1/fhlt_port/fhlt_port.lef"
 built = "build/views/fhlt_port/fhlt_port.lef"
 
 [[rebuilt]]
-committed = "views/fhlt_port/fhlt_port_*.lib"
+committed = "views/release_1_1/fhlt_port/fhlt_port_*.lib"
 built = "build/views/fhlt_port/fhlt_port_*.lib"
 
 [[rebuilt]]
-committed = "views/fhlt_port/fhlt_port_*.sdc"
+committed = "views/release_1_1/fhlt_port/fhlt_port_*.sdc"
 built = "build/views/fhlt_port/fhlt_port_*.sdc"
