@@ -30,8 +30,8 @@ CORE_ECO_SETUP_MARGIN ?= 0.2
 # and the hand-off read.
 PORT_FINAL = build/fhlt_port/results/ihp-sg13g2/fhlt_port/pair
 CORE_FINAL = build/fhlt_core/results/ihp-sg13g2/fhlt_core/pair
-PORT_FINAL_SPEF = build/signoff/fhlt_port_pair/parasitics
-CORE_FINAL_SPEF = build/signoff/fhlt_core_pair/parasitics
+PORT_FINAL_SPEF = build/signoff/fhlt_port_pair_eco/parasitics
+CORE_FINAL_SPEF = build/signoff/fhlt_core_pair_eco/parasitics
 FINAL_VIEWS = build/views_pair
 export FLAT_NETLIST_fhlt_port = $(CURDIR)/$(PORT_FINAL)/6_final.v
 export FLAT_NETLIST_fhlt_core = $(CURDIR)/$(CORE_FINAL)/6_final.v
@@ -244,7 +244,7 @@ $(PORT_FINAL)/1_2_yosys.v: $(PAIR_SRC)/done
 # The edits between the routed start and the new netlist
 pair-patch: $(PAIR)/edits.tcl
 
-$(PAIR)/edits.tcl: $(PORT_FINAL)/1_2_yosys.v $(PORT_RESULTS)/6_final.odb scripts/eco_patch.py scripts/flat_netlist.tcl
+$(PAIR)/edits.tcl: $(PORT_FINAL)/1_2_yosys.v build/fhlt_port/eco/done scripts/eco_patch.py scripts/flat_netlist.tcl
 	FLAT_IN=$(PORT_FINAL)/1_2_yosys.v FLAT_TOP=fhlt_port FLAT_OUT=$(PAIR)/new_flat.v \
 	  openroad -no_init -exit scripts/flat_netlist.tcl > $(PAIR)/flat_netlist.log
 	python3 scripts/eco_patch.py --liberty $(KIT_TYP_LIB) $(SRAM_TYP_LIB) --routed $(PORT_RESULTS)/6_final.v \
@@ -263,19 +263,20 @@ build/fhlt_port/pair/done: $(PAIR)/edits.tcl flow/scripts/patch.tcl flow/scripts
 	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=pair ECO_FROM=$(CURDIR)/$(PORT_PATCH) \
 	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_port_patch/parasitics \
 	  ECO_ANTENNA_RDB=$(CURDIR)/build/fhlt_port/pair/strict/antenna_strict.lyrdb
-	signoff run signoff/fhlt_port_pair.toml --only parasitics --out build/signoff/fhlt_port_pair
+	signoff run signoff/fhlt_port_pair.toml --only parasitics --out build/signoff/fhlt_port_pair_eco
 	touch $@
 
 # The top as released, streamed again with the patched partition inside
 pair-core: build/fhlt_core/pair/done
 
 build/fhlt_core/pair/done: release-1-1 build/fhlt_port/pair/done
-	mkdir -p $(CORE_FINAL) build/fhlt_core/pair
+	mkdir -p $(CORE_FINAL) build/fhlt_core/pair build/fhlt_core/logs/ihp-sg13g2/fhlt_core/pair \
+	  build/fhlt_core/reports/ihp-sg13g2/fhlt_core/pair
 	cp $(CORE_RESULTS)/6_final.odb $(CORE_RESULTS)/6_final.def $(CORE_RESULTS)/6_final.v \
 	  $(CORE_RESULTS)/6_final.sdc $(CORE_RESULTS)/6_final.spef $(CORE_FINAL)/
 	$(MAKE) -C flow/fhlt_core orfs-do-gds FLOW_VARIANT=pair FHLT_PORT_VARIANT=pair NUM_CORES=$(CORE_THREADS)
 	klayout -b -r scripts/gds_no_date.py -rd gds=$(CORE_FINAL)/6_final.gds
-	signoff run signoff/fhlt_core_pair.toml --only parasitics --out build/signoff/fhlt_core_pair
+	signoff run signoff/fhlt_core_pair.toml --only parasitics --out build/signoff/fhlt_core_pair_eco
 	touch $@
 
 # Hand-off views of release 1.2; the committed copies under views/ are
@@ -300,13 +301,16 @@ signoff-pair-core: pair-views signoff-pair-port
 
 # Release 1.1 rebuilt and checked against its record, the statistics-pair
 # ECO on it, then sign-off of release 1.2 and the own checks
-# The partition's sign-off run goes on beside the top's views, and the top's
+# Release 1.1's top is rebuilt beside the partition's patch, which needs only
+# the partition. The partition's sign-off run goes on beside the views, and the top's
 # beside the own checks; the top's run starts once the partition's has ended,
 # since it reads that verdict. Each sign-off run and own check runs even when
 # one before it has failed, and the target fails at the end if any did.
 signoff:
-	$(MAKE) release-1-1
-	$(MAKE) build/fhlt_port/pair/done
+	$(MAKE) port-views
+	$(MAKE) release-1-1 > build/release_1_1.log 2>&1 & top=$$!; \
+	$(MAKE) build/fhlt_port/pair/done || { wait $$top; exit 1; }; \
+	wait $$top || { tail -20 build/release_1_1.log; exit 1; }
 	status=0; \
 	signoff run signoff/fhlt_port_pair.toml $(RECORD) > build/signoff_fhlt_port_pair.log 2>&1 & port=$$!; \
 	$(MAKE) pair-views || { wait $$port; exit 1; }; \

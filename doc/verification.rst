@@ -5,7 +5,7 @@ The top-level testbench ``fhlt_tb`` drives ``fhlt_core`` through its pins only
 and compares everything that comes out with a reference model,
 ``fhlt_model_pkg``. The model is written from the specification and the
 interface specification alone, so a disagreement points either at the design
-or at a reading of the documents. The bench has ten runs, selected with
+or at a reading of the documents. The bench has twelve runs, selected with
 ``+test=NAME``. Each run takes some tens of thousands to a few hundred
 thousand clk cycles and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
@@ -76,6 +76,17 @@ response. The model keeps one cleared state per possible cut, with the
 histogram corrections and interrupt bits that the cut implies, and the
 read-out picks the cut whose sixteen registers all match. Histogram writes
 and reads next to updates are checked against the same kind of window.
+
+For the STATS_PAIR runs the bench keeps every (count, sum) state that the
+model holds for the stream and kind being read, from 32 cycles before the
+COUNT read until the last SUM read. With STATS_PAIR set, the count and the
+64-bit sum that follow it must be one of these states, held within the
+window of the COUNT read. With STATS_PAIR clear, the count must fall in the
+window of its own read and the sum in the window of the SUM_LO read, as
+above. We count a sequence as moved when the model had already left the
+count's state at least 32 cycles before the SUM_LO read started, and no
+state held during the SUM_LO window has the count's sum. A release 1.1 read
+of such a sequence cannot return the sum of the count.
 
 Runs
 ----
@@ -190,6 +201,30 @@ about the other three.
        cycles, each alone, overlapping in both orders and together. Reset
        values, empty bins and normal traffic afterwards.
      - SR-1, SR-3
+   * - pair
+     - STATS_PAIR set on every port under the traffic of ``workload``.
+       Crafted signatures first put every latency sum just below
+       2\ :sup:`32` and every delay-variation sum at -1, so that the upper
+       halves change during the reads. 48 sequences read COUNT, then SUM_LO
+       and SUM_HI in either order and again, for LAT and DV of the streams
+       that each port receives. Half of them wait 40 cycles before the sum,
+       and some read another stream's or kind's sum in between. Then, from
+       crafted signatures with exact values, PORT_INFO bit 12, PORT_CTRL
+       bit 3 and the meeting cases of the interface specification: SUM
+       reads of another stream or kind, a COUNT read of another stream,
+       STATS_PAIR cleared or set again, STATS_CLEAR before the sum and on
+       the AXI edge of the COUNT read in both serving orders, a refused
+       COUNT read, writes to a stream block, and a core reset, after which
+       every stream reads its reset values.
+     -
+   * - pair_off
+     - The same traffic with STATS_PAIR clear, 36 sequences without the
+       repeats. COUNT and the sum must each fall in their own window, and
+       at least one sequence must take them from different updates. Then,
+       from crafted signatures, SUM_LO returns the live sum and loads the
+       upper-half latch, and COUNT reads made with STATS_PAIR clear leave
+       nothing that a SUM read after setting STATS_PAIR returns.
+     -
 
 DR-04, DR-07, DR-08 and DR-12 concern timing and the floorplan and are not
 bench items. The ``passthrough`` run only shows the 2-cycle pin-to-pin
@@ -198,6 +233,15 @@ reached, and the run checks that signatures of streams 4 to 7 count in
 ID_ERRORS and never reach the statistics or bins of streams 0 to 3, which
 their low two bits would address. At STREAMS = 8 the same run checks that
 stream 7 is accepted.
+
+A SUM_LO read that the pair latch answers skips the wait for the statistics
+multiplexer. The pins do not show this: every stream block read takes 20
+clk cycles from the master's first drive to the response, with the latch or
+without it, so the STATS_PAIR runs judge values only. The register bus
+carries one request at a time, so no access puts a STATS_CLEAR into the
+cycle of a COUNT read. The ``pair`` run offers the two on one AXI edge
+instead, in both serving orders, and checks that the sum belongs to the
+count that was returned.
 
 Every run also checks the TX path and the capture stream in every cycle.
 Around a core reset, ``txo_valid`` and ``irq`` must be 0 from 10 cycles after
@@ -264,39 +308,76 @@ Results at STREAMS = 4
 ----------------------
 
 The sign-off runs are the ones that count. We ran them from the project root
-with ``signoff run CONFIG --only GROUPS``, each into its own folder, on the
-RTL as it stands with STREAMS = 4.
+with ``signoff run CONFIG --only GROUPS --out build/signoff/FOLDER``, each
+into its own folder, on the RTL with STATS_PAIR and STREAMS = 4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 46
+   :widths: 30 22 48
 
    * - Run
+     - Folder
      - Result
-   * - ``fhlt_core.toml``, design and bench
-     - All ten runs pass. Simulation takes 5.5 s for the ten runs together
-       (``rtl_simulation_s``), the longest is ``hist`` at 1.8 s.
+   * - ``fhlt_core.toml``, lock, design and bench
+     - ``bench_core_pair``
+     - All twelve runs pass. Simulation takes 8.7 s for the twelve runs
+       together (``rtl_simulation_s``), the longest is ``hist`` at 2.5 s,
+       ``pair`` takes 0.6 s and ``pair_off`` 0.5 s.
        signatures_per_frame 15, updates_lost 0, tx_latency_cycles 5,
        passthrough_cycles 2.
-   * - ``fhlt_core.toml``, coverage and mutants
-     - Lines 98.61 % (1135 of 1151), branches 97.80 % (444 of 454).
-       Mutants 30 of 30 caught (3 proved equivalent, 1 set aside), in
-       control logic 20 of 20 (1 proved equivalent).
-   * - ``fhlt_port.toml``, design, bench, coverage and mutants
-     - All ten runs pass, 6.4 s of simulation. Lines 100 % (779 of 779),
-       branches 99.32 % (291 of 293). Mutants 29 of 30 caught, in control
-       logic 19 of 20.
+   * - ``fhlt_core.toml``, coverage
+     - ``coverage_core_pair``
+     - Lines 98.64 % (1157 of 1173), branches 97.84 % (453 of 463).
+   * - ``fhlt_core.toml``, mutants
+     - ``mutants_core_pair``
+     - 30 of 30 caught (3 proved equivalent, 1 set aside), in control logic
+       20 of 20 (1 proved equivalent). One mutant of the pair logic is in
+       the draw and ``pair`` catches it.
+   * - ``fhlt_port.toml``, lock, design and bench
+     - ``bench_port_pair``
+     - All twelve runs pass, 6.9 s of simulation.
+   * - ``fhlt_port.toml``, coverage
+     - ``coverage_port_pair``
+     - Lines 100 % (801 of 801), branches 99.34 % (300 of 302).
+   * - ``fhlt_port.toml``, mutants
+     - ``mutants_port_pair``
+     - 29 of 30 caught (1 proved equivalent, 1 set aside), in control logic
+       19 of 20. One mutant of the pair logic is in the draw and ``pair``
+       catches it. The two survivors are those described below.
+   * - ``fhlt_port.toml``, mutants with ``--seed`` 2 to 5
+     - ``mutants_port_pair_seed2`` to ``_seed5``
+     - Ten more mutants of the pair logic in the four draws, nine caught
+       and one proved equivalent. All 30: 27, 24, 30 and 28 caught, in
+       control logic 17, 19, 17 and 19 of 20. Seed 3 is below the bar, with
+       survivors in release 1.1 logic only, listed below.
    * - Verilator alone, the command below
-     - All ten runs pass, 8.4 s for the ten including start-up.
+     - 
+     - All twelve runs pass, 12.3 s for the twelve including start-up.
 
+In ``pair``, 16 of the 48 sequences were moved, and every one of the 48 read
+the sum of its count. In ``pair_off``, 8 of the 36 sequences were moved and 25
+took COUNT and SUM from different updates.
 
-The full sign-off runs of both levels in run clean-1 gave the same coverage
-and mutant figures. Since the RTL freeze, ``make test`` runs the coverage of
-both levels in CI as well.
+For release 1.1 and its ten runs, the full sign-off runs of both levels in
+run clean-1 gave lines 98.61 % and 100 %, branches 97.80 % and 99.32 %, and
+mutants 30 of 30 and 29 of 30. Since the RTL freeze, ``make test`` runs the
+coverage of both levels in CI as well.
 
-The same bench also passes all ten runs on a copy of the RTL with STREAMS set
-to 8 and to 5, outside the project. On a copy with STREAMS = 3 every run
+The same bench also passes all twelve runs on copies of the RTL with STREAMS
+set to 8 and to 5, outside the project. On a copy with STREAMS = 3 every run
 stops at the PORT_INFO check with ``BENCH FAIL``.
+
+On the release 1.1 RTL
+~~~~~~~~~~~~~~~~~~~~~~
+
+We built the same bench on a copy of the release 1.1 RTL outside the
+project. Every run fails there, since PORT_INFO bit 12 reads 0 at the start
+of each run. ``pair`` also fails on its traffic sequences, as it should,
+because a release 1.1 SUM_LO read returns the live sum::
+
+   ERROR cycle 8759: port 1 stream 3 DV with STATS_PAIR: COUNT 271 read with SUM fffffffffffffffe, which belongs to no update of that count (the model's sum at count 271 is ffffffffffffffff, 26 states in the window)
+   ERROR cycle 9157: port 1 stream 3 DV: SUM read again gives fffffffe, ffffffff and fffffffe after ffffffff_ffffffff
+   ERROR cycle 9365: port 1 stream 3 LAT with STATS_PAIR: COUNT 537 read with SUM 0000000100012e4e, which belongs to no update of that count (the model's sum at count 537 is 000000010001182f, 25 states in the window)
 
 Code that no run reaches
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,6 +422,45 @@ input, which is already 0 or is only read together with a valid bit that is
 reset, so the partition behaves the same from the first cycle after the
 release. Only a start from random contents could differ, and only before
 the first clock edge of the reset.
+
+The four further draws of ``fhlt_port`` (``--seed`` 2 to 5) leave the
+survivors below, all in release 1.1 logic, and we have no run for them
+yet. The error counter ones need far more errors than a run sends. The lost
+resets of the stream statistics did not show although ``pair`` reads every
+stream after a core reset that follows updates on all of them. The
+``errors`` run refuses a one-byte overlap at the upper end of an entry only
+against the entry at place 0, so the comparators of the other places are
+not tried at that distance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72
+
+   * - Seed
+     - Survivors
+   * - 2
+     - ``rx_extractor``: ``byte_write[31]`` stuck at 1, and
+       ``slot_start || slot_continue`` stuck at 1. ``stream_stats``: no
+       reset of ``stats_q`` of stream 1. ``rx_checker``: bit 18 inverted in
+       the saturation test of ID_ERRORS. ``hist_bank``: RAM read enable
+       stuck at 1 on an access. ``rx_stats``: ``reg_write`` stuck at 1 in
+       the STATS_CLEAR request.
+   * - 3
+     - ``stream_stats``: ``record`` stuck at 1 in the gate of the previous
+       latency of stream 1. ``rx_checker``: bit 8 stuck at 0 in the
+       saturation test of CRC_ERRORS. ``seq_tracker``: no reset of the
+       window of stream 0, and bit 16 of the late-arrival mask stuck at 0.
+       ``port_regs``: overlap bound 31 turned into 30.
+       ``hist_bank``: RAM read enable stuck at 1 on an update.
+       ``rx_extractor``: no reset of ``word_sof``.
+   * - 4
+     - ``rx_checker``: bit 29 of the CRC_ERRORS increment stuck at 0.
+       ``hist_bank``: ``~access_write`` stuck at 1 in the RAM read enable.
+       ``port_regs``: no reset of ``irq_port``.
+   * - 5
+     - ``seq_tracker``: no reset of ``check_seq``. ``stream_stats``: no reset
+       of the previous latency of stream 3, and ``update_valid`` stuck at 0
+       in ``rd_take``.
 
 Running the bench
 -----------------

@@ -513,6 +513,32 @@ def main():
         return sum(1 for instance, pin in routed.loads.get(net, [])
                    if instance == "" or routed.instances[instance][0] not in DIODES)
 
+    # Names of new cells
+    # The database keeps the hierarchy of synthesis, and timing looks a name
+    # up through its module instances. A new cell named inside a module
+    # instance that the routed netlist lacks (u_stats/u_pair_gate/u_cell) is
+    # then not found, so the path below the deepest existing one is joined.
+    prefixes = set()
+    for name in routed.instances:
+        parts = name.split("/")
+        for index in range(1, len(parts)):
+            prefixes.add("/".join(parts[:index]))
+
+    def local_name(name):
+        parts = name.split("/")
+        depth = 0
+        for index in range(1, len(parts)):
+            if "/".join(parts[:index]) in prefixes:
+                depth = index
+        return "/".join(parts[:depth] + ["_".join(parts[depth:])])
+
+
+    def patched_key(key):
+        if key.startswith("gate:"):
+            kind, name, pin = key.split(":")
+            return f"{kind}:{local_name(name)}:{pin}"
+        return key
+
     def attempt(forbidden):
         # Logic that stays alive without the changed sinks
         changed_pins = set()
@@ -556,6 +582,7 @@ def main():
                         keep(net)
 
         # Cone copy
+        choices = {}
         edits = []
         resolved = {}
         counter = [0]
@@ -567,6 +594,8 @@ def main():
             return f"{arguments.prefix}_{kind}_{counter[0]}"
 
         def best(candidates, name=None):
+            inner = [net for net in candidates if routed.driver[net][0]]
+            candidates = inner or candidates
             if name in candidates:
                 return name
             living = [net for net in candidates if net in alive]
@@ -598,6 +627,7 @@ def main():
                 choice = None
             if choice is not None:
                 resolved[net] = choice
+                choices[choice] = key
                 if choice not in alive:
                     reused.append(choice)
                     keep(choice)
@@ -680,7 +710,8 @@ def main():
                 clock_class = new.driver[clock][0]
             else:
                 raise SystemExit(f"eco_patch: new register {instance} is clocked by {clock}, neither the clock nor a gate")
-            new_flops.append((instance, master, connections, clock_class))
+            new_flops.append((local_name(instance), master, connections,
+                          clock_class if clock_class == "root" else local_name(clock_class)))
         new_gate_edits = []
         for name in added_gates:
             master, pins = new.instances[name]
@@ -690,7 +721,7 @@ def main():
             source = pins["CLK"]
             if source != arguments.clock:
                 raise SystemExit(f"eco_patch: new clock gate {name} is not on the root clock")
-            new_gate_edits.append((name, master, connections))
+            new_gate_edits.append((local_name(name), master, connections))
 
         # Routed logic that feeds nothing once the sinks are moved
         cone = set()
@@ -787,7 +818,8 @@ def main():
             patched_values, _ = simulate(patched, check)
             check_values, _ = simulate(new, check)
             failing = [key for key, net in new_sinks.items()
-                       if key not in patched_sinks or patched_values.get(patched_sinks[key], 0) != check_values.get(net, 0)]
+                       if patched_key(key) not in patched_sinks
+                       or patched_values.get(patched_sinks[patched_key(key)], 0) != check_values.get(net, 0)]
             note(f"check with seed {arguments.seed}{check_seed}: {len(new_sinks) - len(failing)} of {len(new_sinks)} sinks equal")
             for key in failing[:10]:
                 note(f"  differs: {key}")
@@ -799,7 +831,15 @@ def main():
             mismatches.extend(key for key in failing if key not in mismatches)
 
 
-        return {"edits": edits, "reconnect": reconnect, "new_gate_edits": new_gate_edits,
+        # Nets equal to each chosen one, which the patch stage may take instead
+        # where it finds one nearer with room for another load
+        equivalents = {}
+        for choice, key in choices.items():
+            others = sorted(candidate for candidate in by_value.get(key, [])
+                            if candidate in alive and routed.driver[candidate][0])
+            if len(others) > 1 and choice in others:
+                equivalents[choice] = others
+        return {"equivalents": equivalents, "edits": edits, "reconnect": reconnect, "new_gate_edits": new_gate_edits,
                 "new_flops": new_flops, "dead": dead, "diodes": diodes, "mismatches": mismatches,
                 "origins": origins, "lines": list(lines)}
 
@@ -819,6 +859,7 @@ def main():
     edits, reconnect = result["edits"], result["reconnect"]
     new_gate_edits, new_flops = result["new_gate_edits"], result["new_flops"]
     dead, diodes, mismatches = result["dead"], result["diodes"], result["mismatches"]
+    equivalents = result["equivalents"]
 
     with open(arguments.tcl, "w") as stream:
         stream.write("# Generated by scripts/eco_patch.py; applied by flow/scripts/patch.tcl. Do not edit.\n")
@@ -836,6 +877,8 @@ def main():
         for instance, master, connections, clock_class in new_flops:
             pins = " ".join(f"{pin} {{{net}}}" for pin, net in sorted(connections.items()))
             stream.write(f"patch_register {{{instance}}} {master} {{{pins}}} {{{clock_class}}}\n")
+        for net, others in sorted(equivalents.items()):
+            stream.write(f"patch_equivalent {{{net}}} {{" + " ".join(f"{{{other}}}" for other in others) + "}\n")
         for name in dead:
             stream.write(f"patch_remove {{{name}}}\n")
         for name in diodes:

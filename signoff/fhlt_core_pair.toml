@@ -36,6 +36,7 @@ name = "fhlt_port"
 lef = "build/fhlt_port/views_pair/fhlt_port.lef"
 gds = "build/fhlt_port/results/ihp-sg13g2/fhlt_port/pair/6_final.gds"
 lib = { slow = "build/fhlt_port/views_pair/fhlt_port_slow.lib", typical = "build/fhlt_port/views_pair/fhlt_port_typ.lib", fast = "build/fhlt_port/views_pair/fhlt_port_fast.lib" }
+report = "build/signoff/fhlt_port_pair/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

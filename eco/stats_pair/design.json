@@ -75,7 +75,9 @@
       "+test=passthrough",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=pair",
+      "+test=pair_off"
     ]
   },
   "spec": "doc/specification.rst",

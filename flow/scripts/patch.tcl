@@ -84,12 +84,14 @@ proc patch_cell {name master pins} {
   lappend ::patch_cells [patch_make $name $master $pins]
 }
 
+set ::moved_pins {}
 proc patch_connect {inst_name pin net} {
   set inst [$::block findInst [db_name $inst_name]]
   if {$inst eq "NULL"} { error "patch: no instance $inst_name" }
   set iterm [$inst findITerm $pin]
   $iterm disconnect
   $iterm connect [patch_find_net $net]
+  lappend ::moved_pins $iterm
 }
 
 # The scan twin of a plain flop, as scan_replace chose it in the flow
@@ -102,6 +104,13 @@ proc patch_register {name master pins clock} {
 proc patch_gate {name master pins} {
   set inst [patch_make $name $master $pins]
   dict set ::patch_gates $name $inst
+}
+
+set ::equivalents {}
+proc patch_equivalent {net others} {
+  set names {}
+  foreach other $others { lappend names [db_name $other] }
+  dict set ::equivalents [db_name $net] $names
 }
 
 proc patch_remove {name} {
@@ -148,6 +157,14 @@ note "removed [llength $::patch_removed] cells without load and $dropped_nets ne
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(PATCH_DIODE)} { incr count }
+  }
+  return $count
 }
 
 set new_insts $::patch_cells
@@ -247,6 +264,51 @@ foreach inst $new_insts {
 }
 note "spreading: [llength $new_insts] new cells, $spread moved to a bin below $limit utilization"
 
+# Nearest equal net
+# A pin that the patch connects to an existing net takes, of the nets equal
+# to it (a buffered reset, say), the one whose driver is nearest and still
+# drives fewer than PATCH_LEAF_FANOUT loads.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+set pins $::moved_pins
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins $iterm }
+  }
+}
+set taken 0
+foreach iterm $pins {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![dict exists $::equivalents [$net getName]]} continue
+  lassign [centre [$iterm getInst]] x y
+  set best ""
+  set best_distance 1e30
+  foreach name [dict get $::equivalents [$net getName]] {
+    set other [$block findNet $name]
+    if {$other eq "NULL"} { error "patch: no net $name" }
+    if {$other ne $net && [net_loads $other] >= $::leaf_limit} continue
+    set driver [driver_of $other]
+    if {$driver eq ""} continue
+    lassign [centre $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best ne "" && $best ne $net} {
+    $iterm disconnect
+    $iterm connect $best
+    incr taken
+  }
+}
+note "equal nets: $taken pins moved to a nearer net of the same function"
+
 # Clock leaves
 # A leaf net drives registers; it belongs to the gate or the clock port that
 # the buffers above it lead to.
@@ -264,14 +326,6 @@ proc clock_source {net} {
     if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} { return "" }
     set net [[$inst findITerm A] getNet]
   }
-}
-
-proc net_loads {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::env(PATCH_DIODE)} { incr count }
-  }
-  return $count
 }
 
 set ::leaves {}
