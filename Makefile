@@ -225,7 +225,8 @@ PORT_PATCH = build/fhlt_port/results/ihp-sg13g2/fhlt_port/patch
 KIT_TYP_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_TYP_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 
-.PHONY: release-1-1 pair-source pair-synth pair-patch pair-port pair-core pair-views signoff-pair-port signoff-pair-core
+.PHONY: release-1-1 pair-source pair-synth pair-patch pair-port pair-core pair-views pair-port-views pair-core-views \
+	signoff-pair-port signoff-pair-core
 pair-source: $(PAIR_SRC)/done
 
 $(PAIR_SRC)/done: eco/stats_pair.patch $(wildcard rtl/*.sv model/*.sv tb/*.sv)
@@ -279,19 +280,23 @@ build/fhlt_core/pair/done: release-1-1 build/fhlt_port/pair/done
 	signoff run signoff/fhlt_core_pair.toml --only parasitics --out build/signoff/fhlt_core_pair_eco
 	touch $@
 
-# Hand-off views of release 1.2; the committed copies under views/ are
-# compared with these by sign-off
-pair-views: build/fhlt_core/pair/done
+# Hand-off views of release 1.2; the committed copies under views/release_1_2
+# are compared with these by sign-off
+pair-views: pair-port-views pair-core-views
+	VIEWS_RUN=$(RUN_NAME) python3 scripts/views_manifest.py $(FINAL_VIEWS)
+
+pair-port-views: build/fhlt_port/pair/done
 	$(MAKE) -C flow/fhlt_port handoff NUM_CORES=$(PORT_THREADS) ECO_VARIANT=pair VIEW_VARIANT=pair \
 	  VIEWS=$(CURDIR)/build/fhlt_port/views_pair SIGNOFF_SPEF=$(CURDIR)/$(PORT_FINAL_SPEF) \
 	  HANDOFF=$(CURDIR)/$(FINAL_VIEWS)/fhlt_port HANDOFF_SPEF=$(CURDIR)/$(PORT_FINAL_SPEF) \
 	  HANDOFF_LOGS=$(CURDIR)/build/fhlt_port/handoff_pair
+
+pair-core-views: build/fhlt_core/pair/done pair-port-views
 	$(MAKE) -j3 -C flow/fhlt_core handoff NUM_CORES=$(CORE_THREADS) ECO_VARIANT=pair FHLT_PORT_VARIANT=pair \
 	  PORT_VIEWS=$(CURDIR)/build/fhlt_port/views_pair VIEWS=$(CURDIR)/build/fhlt_core/views_pair \
 	  VIEW_SPEF_DIR=$(CURDIR)/$(CORE_FINAL_SPEF) \
 	  HANDOFF=$(CURDIR)/$(FINAL_VIEWS)/fhlt_core HANDOFF_SPEF=$(CURDIR)/$(CORE_FINAL_SPEF) \
 	  HANDOFF_LOGS=$(CURDIR)/build/fhlt_core/handoff_pair
-	VIEWS_RUN=$(RUN_NAME) python3 scripts/views_manifest.py $(FINAL_VIEWS)
 
 signoff-pair-port: pair-views
 	signoff run signoff/fhlt_port_pair.toml
@@ -311,6 +316,7 @@ signoff:
 	$(MAKE) release-1-1 > build/release_1_1.log 2>&1 & top=$$!; \
 	$(MAKE) build/fhlt_port/pair/done || { wait $$top; exit 1; }; \
 	wait $$top || { tail -20 build/release_1_1.log; exit 1; }
+	$(MAKE) pair-port-views
 	status=0; \
 	signoff run signoff/fhlt_port_pair.toml $(RECORD) > build/signoff_fhlt_port_pair.log 2>&1 & port=$$!; \
 	$(MAKE) pair-views || { wait $$port; exit 1; }; \
