@@ -289,6 +289,24 @@ top's clk registers are clocked than the partitions' mean insertion.
      - Read again with every net's parasitics on the rebuilt top (trial d4, 0.141 ns slow and 0.006 ns fast): the worst hold class at the fast corner is scan inside the partitions (+0.062 ns), which the offset does not move, and the classes it moves keep room (port links +0.248 ns, time bus +0.227 ns hold at the fast corner; +3.169 ns setup into the partitions at the slow corner). No run shows a better balance, so the offset stays.
      - tap report and flat hold by class, run clean-4
 
+Release 1.2 change request
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 37 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CC-20
+     - serious
+     - Software takes a stream's mean latency as LAT_SUM / LAT_COUNT, and in release 1.1 the count and the sum are read in different cycles, so under traffic they can come from different updates. On the release 1.1 RTL the bench's ``pair_off`` run took count and sum from different updates in 25 of 36 sequences, and ``pair`` failed (38 of 48 sequences returned a sum that belongs to no state of the count that was read, for example ``COUNT 537 read with SUM 0000000100012e4e``).
+     - STATS_PAIR (PORT_CTRL bit 3): a COUNT read loads the port's pair latch with the 64-bit sum of the same stream and kind, from the same cycle, and the SUM reads that follow return it. PORT_INFO bit 12 reads 1. Added in release 1.2 as an ECO on release 1.1's routed partition, with the top's layout as released.
+     - bench ``pair`` and ``pair_off`` at both levels; ``frozen`` and ``equiv`` of the partition's release 1.2 sign-off
+
 Cases that were worked and found no fault: the mirrored buffers' pins against
 the TopMetal1 tracks (both columns under a track, 9.12 um apart), the arm's
 Metal2 and Metal4 capacity with signals stopped at Metal5 (about 262 tracks

@@ -14,6 +14,19 @@ partition's final DEF to runs clean-2's and clean-3's, and the top's final
 DEF to trial d4's, which wrote the committed views. A figure that clean-4 did
 not measure names its own run.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the statistics pair (STATS_PAIR, PORT_CTRL bit 3) as an ECO
+on release 1.1's routed partition. The partition's outline, pins and LEF and
+the top's layout are those of release 1.1, so a chip that holds release 1.1
+takes, for each level, the new Liberty, netlist, SPEF and GDS, and keeps its
+floorplan and routing to the block. The views of each release are committed
+in a folder of their own, ``views/release_1_1`` and ``views/release_1_2``,
+and ``make pair-views`` builds release 1.2's in ``build/views_pair``. The
+register change is in the interface specification, section Port registers.
+Release 1.2's own sign-off, ECO and trials are in its run record, Release 1.2: the statistics-pair ECO.
+
 Outline
 -------
 

@@ -180,7 +180,8 @@ foreach marker $markers {
   if {$pin eq ""} {
     error "ECO: no gate input under strict marker $category at ($x, $y)"
   }
-  dict set marked_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $pin
+  dict set marked_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]" \
+    [list [[$pin getInst] getName] [[$pin getMTerm] getName]]
 }
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -246,8 +247,12 @@ if {$repair_antenna} {
 
 set diode [[ord::get_db] findMaster $::env(ECO_DIODE)]
 set count 0
-dict for {name pin} $marked_pins {
-  set gate [$pin getInst]
+# A resize in the repairs above replaces the gate's pins, so each is found
+# again by name.
+dict for {name marked} $marked_pins {
+  lassign $marked gate_name pin_name
+  set gate [$block findInst $gate_name]
+  set pin [$gate findITerm $pin_name]
   set box [$gate getBBox]
   set inst [odb::dbInst_create $block $diode eco_diode_[incr count]]
   [$inst findITerm A] connect [$pin getNet]

@@ -510,6 +510,61 @@ if {[llength $scan_flops]} {
   note "scan: [llength $order] flops after [$anchor getName], before [[$next getInst] getName]"
 }
 
+# Loads on existing nets
+# The copied cones come as synthesis left them, and they join existing nets
+# with many loads: the first patched layout had an existing nor2b_1 driving
+# 35 pins, 166 slew, capacitance and fanout violations and -4.2 ns of setup
+# at the slow corner on sign-off's extraction. The flow's repair_design could
+# not buffer such a net while the start's cells were held (RSZ-3006), and its
+# repair_timing stopped on RSZ-2008 or tried to join held nets (ODB-0373). So
+# the new loads of a net over PATCH_LEAF_FANOUT go behind buffers of their own
+# here, in groups by place, the start's pins stay where they are, and timing
+# is left to the ECO round on sign-off's extraction.
+set buffer_master [$::db findMaster $::env(PATCH_BUFFER)]
+set new_names {}
+foreach inst $new_insts { dict set new_names [$inst getName] 1 }
+set buffered 0
+set buffer_count 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+  set driver [driver_of $net]
+  if {$driver eq "" || [dict exists $new_names [$driver getName]]} continue
+  if {[net_loads $net] <= $::leaf_limit} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {![llength $loads]} continue
+  foreach group [split_group [lsort -unique $loads] $::leaf_limit] {
+    set buffer [odb::dbInst_create $block $buffer_master eco_pair_fanout_[incr buffer_count]]
+    set output [odb::dbNet_create $block eco_pair_fanout_net_$buffer_count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    set xs {}
+    set ys {}
+    foreach inst $group {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq $net && [$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $output
+        }
+      }
+      lassign [centre $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    dict set new_names [$buffer getName] 1
+  }
+  incr buffered
+}
+note "fanout: new loads of $buffered existing nets behind $buffer_count buffers"
+
 # Legalize only the new cells
 set locked {}
 foreach inst [$block getInsts] {

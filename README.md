@@ -114,7 +114,9 @@ record gives each in full.
   insertion (slow), over the 50 ps aimed at. It does not bind, and no run
   balanced it better (design review CC-19).
 - The `s_axi_aclk` port net stays a clock net in global routing, 177 um on
-  TopMetal1 at the south edge (design review CC-11).
+  TopMetal1 at the south edge (design review CC-11), and one signal
+  (`bus_wdata[25]`) has wire on TopMetal1 from the detailed router
+  (integration notes, Halos and routing over the block).
 - Release runs leave the kit's extra DRC rules out at this size, and density
   is not checked.
 
