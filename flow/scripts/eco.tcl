@@ -173,6 +173,10 @@ proc marker_pin {block x y} {
   return $best
 }
 
+# Gate pins under the markers, by name
+# The repairs below can resize or remove the gate under a marker and so
+# replace its pins; each is found again by name, or by place if its gate is
+# gone.
 set marked_pins {}
 foreach marker $markers {
   lassign $marker category x y
@@ -181,7 +185,7 @@ foreach marker $markers {
     error "ECO: no gate input under strict marker $category at ($x, $y)"
   }
   dict set marked_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]" \
-    [list [[$pin getInst] getName] [[$pin getMTerm] getName]]
+    [list [[$pin getInst] getName] [[$pin getMTerm] getName] $marker]
 }
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -247,14 +251,24 @@ if {$repair_antenna} {
 
 set diode [[ord::get_db] findMaster $::env(ECO_DIODE)]
 set count 0
-# A resize in the repairs above replaces the gate's pins, so each is found
-# again by name.
 dict for {name marked} $marked_pins {
-  lassign $marked gate_name pin_name
+  lassign $marked gate_name pin_name marker
   set gate [$block findInst $gate_name]
-  set pin [$gate findITerm $pin_name]
+  set pin NULL
+  if {$gate ne "NULL"} { set pin [$gate findITerm $pin_name] }
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    lassign $marker category x y
+    set pin [marker_pin $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    if {$pin eq "" || [$pin getNet] eq "NULL"} {
+      error "ECO: no connected gate input under strict marker $category at ($x, $y) after the repairs ($name before)"
+    }
+    set gate [$pin getInst]
+    note "strict marker $category at ($x, $y): $name is gone, diode beside [$gate getName]/[[$pin getMTerm] getName]"
+  }
   set box [$gate getBBox]
-  set inst [odb::dbInst_create $block $diode eco_diode_[incr count]]
+  # A start that had an ECO round of its own already holds eco_diode_N.
+  while {[$block findInst eco_diode_[incr count]] ne "NULL"} {}
+  set inst [odb::dbInst_create $block $diode eco_diode_$count]
   [$inst findITerm A] connect [$pin getNet]
   $inst setOrient [$gate getOrient]
   $inst setLocation [$box xMax] [$box yMin]
