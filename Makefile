@@ -254,16 +254,27 @@ $(PAIR)/edits.tcl: $(PORT_FINAL)/1_2_yosys.v build/fhlt_port/eco/done scripts/ec
 	diff -u signoff/fhlt_port_pair_except.toml $(PAIR)/frozen_except.toml
 	mv $@.tmp $@
 
-# The patch placed and routed on the start, then the partition's ECO round
+# The patch placed and routed on the start, then two ECO rounds of the
+# partition's own. The first repairs the new logic on sign-off's extraction of
+# the start's nets, with none yet for the new ones, and left -0.73 ns of setup
+# at the slow corner (trial e7); the second repairs on the extraction of the
+# first's layout, to a margin.
+PORT_ROUND1 = build/fhlt_port/results/ihp-sg13g2/fhlt_port/pair_round1
+PORT_PAIR_SETUP_MARGIN ?= 0.3
 pair-port: build/fhlt_port/pair/done
 
 build/fhlt_port/pair/done: $(PAIR)/edits.tcl flow/scripts/patch.tcl flow/scripts/eco.tcl scripts/antenna_strict.sh
 	$(MAKE) -C flow/fhlt_port patch NUM_CORES=$(PORT_THREADS) PATCH_EDITS=$(CURDIR)/$(PAIR)/edits.tcl
 	-NUM_CORES=$(PORT_THREADS) scripts/antenna_strict.sh $(PORT_PATCH)/6_final.gds fhlt_port build/fhlt_port/pair/strict
 	signoff run signoff/fhlt_port_pair.toml --only parasitics -D variant=patch --out build/signoff/fhlt_port_patch
-	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=pair ECO_FROM=$(CURDIR)/$(PORT_PATCH) \
+	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=pair_round1 ECO_FROM=$(CURDIR)/$(PORT_PATCH) ECO_KEEP_PLACEMENT=1 \
 	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_port_patch/parasitics \
 	  ECO_ANTENNA_RDB=$(CURDIR)/build/fhlt_port/pair/strict/antenna_strict.lyrdb
+	signoff run signoff/fhlt_port_pair.toml --only parasitics -D variant=pair_round1 --out build/signoff/fhlt_port_pair_round1
+	-NUM_CORES=$(PORT_THREADS) scripts/antenna_strict.sh $(PORT_ROUND1)/6_final.gds fhlt_port build/fhlt_port/pair/strict_round1
+	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=pair ECO_FROM=$(CURDIR)/$(PORT_ROUND1) ECO_KEEP_PLACEMENT=1 \
+	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_port_pair_round1/parasitics ECO_SETUP_MARGIN=$(PORT_PAIR_SETUP_MARGIN) \
+	  ECO_ANTENNA_RDB=$(CURDIR)/build/fhlt_port/pair/strict_round1/antenna_strict.lyrdb
 	signoff run signoff/fhlt_port_pair.toml --only parasitics --out build/signoff/fhlt_port_pair_eco
 	touch $@
 

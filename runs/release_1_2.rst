@@ -68,9 +68,14 @@ The equivalence proof of sign-off decides.
   the nets whose pins changed, and routes them with the incremental global
   router and the detailed router, then fills.
 
-The partition's ECO round (``flow/scripts/eco.tcl``, as in release 1.1) then
-runs on the patched layout with sign-off's extraction of it and the stricter
-antenna deck's markers (variant ``pair``).
+Two ECO rounds of the partition's own (``flow/scripts/eco.tcl``, as in
+release 1.1) follow. The first runs on sign-off's extraction of the patched
+layout with the stricter antenna deck's markers (variant ``pair_round1``),
+the second on sign-off's extraction of the first's layout with a setup
+margin of 0.3 ns (variant ``pair``, which sign-off reads). Both keep each
+resized start cell where it was wherever it still fits
+(``ECO_KEEP_PLACEMENT``). The patch stage itself repairs no timing, because
+the resizer could not work on the new cells alone (trial e6).
 
 Trials
 ------
@@ -101,16 +106,37 @@ Trials
        registers had joined directly.
      - Nearest equal nets.
    * - e4
-     - Sign-off's timing did not find the new clock gate
-       (``u_stats/u_pair_gate/u_cell``): the database keeps the hierarchy of
-       synthesis, and a name inside a module instance that the start lacks is
-       not looked up. The ECO round found -4.221 ns of setup at the slow
-       corner and 166 electrical violations, most of them on an existing
-       ``nor2b_1`` that drove 35 pins, and stopped on a stale pin handle after
-       its resizing.
-     - New cells named inside existing module instances; new loads of
-       crowded nets behind buffers; the ECO round finds the strict deck's
-       pins again by name.
+     - Timing did not find the new clock gate (``u_stats/u_pair_gate/u_cell``)
+       in the flow's SPEF: the database keeps the hierarchy of synthesis, and
+       a name inside a module instance that the start lacks is not looked up.
+     - New cells named inside existing module instances.
    * - e5
+     - The ECO round found -4.221 ns of setup at the slow corner and 166
+       electrical violations on sign-off's extraction, most of them on an
+       existing ``nor2b_1`` that drove 35 pins, and stopped on a stale pin
+       handle after its resizes.
+     - Repair of the new logic inside the patch stage.
+   * - e6
+     - With the start's cells held, repair_design could not buffer a net
+       (RSZ-3006), and repair_timing stopped on RSZ-2008 while buffering and
+       on ODB-0373 while cloning onto a held net.
+     - The patch stage puts the new loads of a net over 8 loads behind
+       buffers of its own (43 buffers on 12 nets) and leaves timing to the
+       ECO round.
+   * - e7
+     - Before the ECO round -2.021 ns of setup and 32 fanout violations. The
+       round stopped on a diode name that the start already held
+       (``eco_diode_1``, from release 1.1's round). Once fixed, it left
+       -0.727 ns (flow extraction) and -1.320 ns (sign-off's) at the slow
+       corner: its repairs timed the new nets without parasitics.
+     - A second ECO round on the first's extraction, with a setup margin of
+       0.3 ns.
+   * - e8
+     - Sign-off's slack, electrical, equiv passed (setup +0.318 ns, hold
+       +0.034 ns). ``frozen`` failed on placement: 7 start cells that the
+       rounds had resized were moved by the legalizer.
+     - ECO_KEEP_PLACEMENT: a resized start cell stays locked where it still
+       fits.
+   * - e9
      - See below.
      -

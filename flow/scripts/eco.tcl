@@ -277,16 +277,52 @@ dict for {name marked} $marked_pins {
 }
 
 # Legalize only the new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+# With ECO_KEEP_PLACEMENT set (a level under a frozen placement), a resized
+# cell stays where it was wherever it still fits, and only those that now
+# overlap a neighbour are legalized; each of them is named.
+proc lock_cells {block before resized} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {!$resized && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+proc overlapping {block inst} {
+  set box [$inst getBBox]
+  set found 0
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] isFiller] || ![$other isPlaced]} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} { return 1 }
+  }
+  return 0
+}
+
+if {[env_var_exists_and_non_empty ECO_KEEP_PLACEMENT]} {
+  set resized_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} { lappend resized_cells $inst }
+  }
+  set locked [lock_cells $block $before 1]
+  foreach inst $resized_cells {
+    if {[overlapping $block $inst]} {
+      $inst setPlacementStatus PLACED
+      note "resized [$inst getName] overlaps a neighbour and is legalized"
+    }
+  }
+} else {
+  set locked [lock_cells $block $before 0]
 }
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst $locked { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
 check_placement -verbose
 
 # Touched nets lose their wires
