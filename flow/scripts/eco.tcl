@@ -277,9 +277,9 @@ dict for {name marked} $marked_pins {
 }
 
 # Legalize only the new and resized cells
-# With ECO_KEEP_PLACEMENT set (a level under a frozen placement), a resized
-# cell stays where it was wherever it still fits, and only those that now
-# overlap a neighbour are legalized; each of them is named.
+# With ECO_KEEP_PLACEMENT set (a level under a frozen placement), no start
+# cell moves. A resized one stays where it was and the new cells make room;
+# one that would overlap another start cell goes back to its former size.
 proc lock_cells {block before resized} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -292,11 +292,10 @@ proc lock_cells {block before resized} {
   return $locked
 }
 
-proc overlapping {block inst} {
+proc overlapping {block inst before} {
   set box [$inst getBBox]
-  set found 0
   foreach other [$block getInsts] {
-    if {$other eq $inst || [[$other getMaster] isFiller] || ![$other isPlaced]} continue
+    if {$other eq $inst || ![dict exists $before [$other getName]] || ![$other isPlaced]} continue
     set other_box [$other getBBox]
     if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
         [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} { return 1 }
@@ -313,9 +312,10 @@ if {[env_var_exists_and_non_empty ECO_KEEP_PLACEMENT]} {
   }
   set locked [lock_cells $block $before 1]
   foreach inst $resized_cells {
-    if {[overlapping $block $inst]} {
-      $inst setPlacementStatus PLACED
-      note "resized [$inst getName] overlaps a neighbour and is legalized"
+    if {[overlapping $block $inst $before]} {
+      set former [[ord::get_db] findMaster [lindex [dict get $before [$inst getName]] 0]]
+      note "resized [$inst getName] ([[$inst getMaster] getName]) would overlap a start cell and keeps [$former getName]"
+      $inst swapMaster $former
     }
   }
 } else {

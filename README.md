@@ -19,7 +19,10 @@ partition is in [runs/fhlt_port_routed.png](runs/fhlt_port_routed.png).
 
 Release 1.1 is signed off. Run clean-4 (`make signoff` in a fresh clone
 beside the locked limits) gave SIGNOFF PASS at both levels and passed every
-own check, and `signoff/pending` is empty.
+own check, and `signoff/pending` is empty. Release 1.2, the statistics-pair
+change made as an ECO on release 1.1's routed partition, is built and
+partly signed off on the development build, and is not signed off: its clean
+run and release runs are still to be made (release 1.2 record).
 
 ## Targets and results
 
@@ -83,17 +86,22 @@ KLayout, with the IHP SG13G2 kit under `PDK_ROOT`. The test command, which
 
     make test
 
-It runs the lock, design, bench, mutant and coverage checks of both levels,
-the partition's flow through detailed placement with its gate on macros and
-supplies, the floorplan and scan check and the early sign-off.
+It runs the lock, design, bench, mutant and coverage checks of both levels
+of release 1.2 (on the patched copy of the RTL), release 1.1's partition flow
+through detailed placement with its gate on macros and supplies, the
+floorplan and scan check and the early sign-off.
 
-    make signoff RUN_NAME=clean-4
+    make signoff RUN_NAME=clean-5
 
-builds both levels to GDS with their ECO rounds, writes the hand-off views,
-signs off and runs the own checks (release 1.1 record). It is not part of CI.
-`RECORD=--record` writes the figures into `runs/signoff.csv`. `make views`
-writes the hand-off views and `make model-timing` compares their models with
-flat timing. After a change of the top, run `make port-context` and `make
+rebuilds release 1.1 from `rtl/` and checks its layouts against
+`runs/release_1_1_layouts.sha256`, applies the statistics-pair ECO
+(`eco/stats_pair.patch` on a copy of the RTL and bench, the patch on the
+routed partition and two ECO rounds), writes release 1.2's views, signs off
+both levels of release 1.2 and runs the own checks. It is not part of CI.
+`RECORD=--record` writes the figures into `runs/signoff.csv`. `make
+pair-views` writes release 1.2's hand-off views (release 1.1's stay in
+`views/release_1_1`) and `make model-timing` compares their models with flat
+timing. After a change of the top, run `make port-context` and `make
 views` and commit both (integration notes, Timing models against flat
 timing).
 
@@ -124,4 +132,4 @@ record gives each in full.
 
 - Release 1.0, revision 12575fb, run clean-3: [runs/release_1_0.rst](runs/release_1_0.rst).
 - Release 1.1, revision 8b1df39, run clean-4: [runs/release_1_1.rst](runs/release_1_1.rst).
-- Release 1.2 is in progress, the statistics-pair change as an ECO on the routed partition. Its record will be `runs/release_1_2.rst`.
+- Release 1.2, the statistics-pair change as an ECO on release 1.1's routed partition, not yet signed off: [runs/release_1_2.rst](runs/release_1_2.rst).
