@@ -264,15 +264,20 @@ PORT_PAIR_SETUP_MARGIN ?= 0.3
 pair-port: build/fhlt_port/pair/done
 
 build/fhlt_port/pair/done: $(PAIR)/edits.tcl flow/scripts/patch.tcl flow/scripts/eco.tcl scripts/antenna_strict.sh
+	mkdir -p build/fhlt_port/pair
+	CELLS_ODB=$(PORT_RESULTS)/6_final.odb CELLS_OUT=build/fhlt_port/pair/frozen_cells.txt \
+	  openroad -no_init -exit scripts/cell_names.tcl > build/fhlt_port/pair/frozen_cells.log
 	$(MAKE) -C flow/fhlt_port patch NUM_CORES=$(PORT_THREADS) PATCH_EDITS=$(CURDIR)/$(PAIR)/edits.tcl
 	-NUM_CORES=$(PORT_THREADS) scripts/antenna_strict.sh $(PORT_PATCH)/6_final.gds fhlt_port build/fhlt_port/pair/strict
 	signoff run signoff/fhlt_port_pair.toml --only parasitics -D variant=patch --out build/signoff/fhlt_port_patch
-	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=pair_round1 ECO_FROM=$(CURDIR)/$(PORT_PATCH) ECO_KEEP_PLACEMENT=1 \
+	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=pair_round1 ECO_FROM=$(CURDIR)/$(PORT_PATCH) \
+	  ECO_KEEP_PLACEMENT=$(CURDIR)/build/fhlt_port/pair/frozen_cells.txt \
 	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_port_patch/parasitics \
 	  ECO_ANTENNA_RDB=$(CURDIR)/build/fhlt_port/pair/strict/antenna_strict.lyrdb
 	signoff run signoff/fhlt_port_pair.toml --only parasitics -D variant=pair_round1 --out build/signoff/fhlt_port_pair_round1
 	-NUM_CORES=$(PORT_THREADS) scripts/antenna_strict.sh $(PORT_ROUND1)/6_final.gds fhlt_port build/fhlt_port/pair/strict_round1
-	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=pair ECO_FROM=$(CURDIR)/$(PORT_ROUND1) ECO_KEEP_PLACEMENT=1 \
+	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=pair ECO_FROM=$(CURDIR)/$(PORT_ROUND1) \
+	  ECO_KEEP_PLACEMENT=$(CURDIR)/build/fhlt_port/pair/frozen_cells.txt \
 	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_port_pair_round1/parasitics ECO_SETUP_MARGIN=$(PORT_PAIR_SETUP_MARGIN) \
 	  ECO_ANTENNA_RDB=$(CURDIR)/build/fhlt_port/pair/strict_round1/antenna_strict.lyrdb
 	signoff run signoff/fhlt_port_pair.toml --only parasitics --out build/signoff/fhlt_port_pair_eco

@@ -277,9 +277,10 @@ dict for {name marked} $marked_pins {
 }
 
 # Legalize only the new and resized cells
-# With ECO_KEEP_PLACEMENT set (a level under a frozen placement), no start
-# cell moves. A resized one stays where it was and the new cells make room;
-# one that would overlap another start cell goes back to its former size.
+# With ECO_KEEP_PLACEMENT set (a level under a frozen placement: a file of
+# the frozen cells' names), no frozen cell moves. A resized one stays where it
+# was and the other cells make room; one that would overlap another frozen
+# cell goes back to its former size.
 proc lock_cells {block before resized} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -292,10 +293,10 @@ proc lock_cells {block before resized} {
   return $locked
 }
 
-proc overlapping {block inst before} {
+proc overlapping {block inst frozen} {
   set box [$inst getBBox]
   foreach other [$block getInsts] {
-    if {$other eq $inst || ![dict exists $before [$other getName]] || ![$other isPlaced]} continue
+    if {$other eq $inst || ![dict exists $frozen [$other getName]] || ![$other isPlaced]} continue
     set other_box [$other getBBox]
     if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
         [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} { return 1 }
@@ -304,6 +305,11 @@ proc overlapping {block inst before} {
 }
 
 if {[env_var_exists_and_non_empty ECO_KEEP_PLACEMENT]} {
+  set stream [open $::env(ECO_KEEP_PLACEMENT)]
+  set frozen {}
+  foreach name [split [string trim [read $stream]] "\n"] { dict set frozen $name 1 }
+  close $stream
+  if {![dict size $frozen]} { error "ECO: no frozen cells in $::env(ECO_KEEP_PLACEMENT)" }
   set resized_cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -312,9 +318,11 @@ if {[env_var_exists_and_non_empty ECO_KEEP_PLACEMENT]} {
   }
   set locked [lock_cells $block $before 1]
   foreach inst $resized_cells {
-    if {[overlapping $block $inst $before]} {
+    if {![dict exists $frozen [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    } elseif {[overlapping $block $inst $frozen]} {
       set former [[ord::get_db] findMaster [lindex [dict get $before [$inst getName]] 0]]
-      note "resized [$inst getName] ([[$inst getMaster] getName]) would overlap a start cell and keeps [$former getName]"
+      note "resized [$inst getName] ([[$inst getMaster] getName]) would overlap a frozen cell and keeps [$former getName]"
       $inst swapMaster $former
     }
   }

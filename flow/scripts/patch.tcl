@@ -511,15 +511,18 @@ if {[llength $scan_flops]} {
 }
 
 # Loads on existing nets
-# The copied cones come as synthesis left them, and they join existing nets
-# with many loads: the first patched layout had an existing nor2b_1 driving
-# 35 pins, 166 slew, capacitance and fanout violations and -4.2 ns of setup
-# at the slow corner on sign-off's extraction. The flow's repair_design could
-# not buffer such a net while the start's cells were held (RSZ-3006), and its
-# repair_timing stopped on RSZ-2008 or tried to join held nets (ODB-0373). So
-# the new loads of a net over PATCH_LEAF_FANOUT go behind buffers of their own
-# here, in groups by place, the start's pins stay where they are, and timing
-# is left to the ECO round on sign-off's extraction.
+# The copied cones come as synthesis left them and join existing nets, whose
+# drivers were sized for their old loads and can't grow in place under a
+# frozen placement. On the first patched layout an existing nor2b_1 drove 35
+# pins, with -4.2 ns of setup at the slow corner on sign-off's extraction,
+# and with only the nets over 8 loads relieved the two ECO rounds still left
+# -0.6 ns through start buffers that the patch had loaded (trial e9). So the
+# new loads of every existing signal net go behind buffers of their own, at
+# most PATCH_LEAF_FANOUT each, placed beside the net's driver, and the start's
+# pins stay where they are. The flow's repair_design could not do this while
+# the start's cells were held (RSZ-3006), and its repair_timing stopped on
+# RSZ-2008 or tried to join held nets (ODB-0373), so timing is left to the
+# ECO rounds on sign-off's extraction.
 set buffer_master [$::db findMaster $::env(PATCH_BUFFER)]
 set new_names {}
 foreach inst $new_insts { dict set new_names [$inst getName] 1 }
@@ -529,21 +532,21 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [llength [$net getBTerms]]} continue
   set driver [driver_of $net]
   if {$driver eq "" || [dict exists $new_names [$driver getName]]} continue
-  if {[net_loads $net] <= $::leaf_limit} continue
+  set clock 0
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
-      lappend loads [$iterm getInst]
-    }
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {CLK GCLK}} { set clock 1 }
+    if {[dict exists $new_names [[$iterm getInst] getName]]} { lappend loads [$iterm getInst] }
   }
-  if {![llength $loads]} continue
+  if {$clock || ![llength $loads]} continue
+  lassign [centre $driver] driver_x driver_y
   foreach group [split_group [lsort -unique $loads] $::leaf_limit] {
-    set buffer [odb::dbInst_create $block $buffer_master eco_pair_fanout_[incr buffer_count]]
-    set output [odb::dbNet_create $block eco_pair_fanout_net_$buffer_count]
+    set buffer [odb::dbInst_create $block $buffer_master eco_pair_isolation_[incr buffer_count]]
+    set output [odb::dbNet_create $block eco_pair_isolation_net_$buffer_count]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
-    set xs {}
-    set ys {}
     foreach inst $group {
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq $net && [$iterm isInputSignal]} {
@@ -551,19 +554,15 @@ foreach net [$block getNets] {
           $iterm connect $output
         }
       }
-      lassign [centre $inst] x y
-      lappend xs $x
-      lappend ys $y
     }
-    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setLocation $driver_x $driver_y
     $buffer setPlacementStatus PLACED
     lappend new_insts $buffer
     dict set new_names [$buffer getName] 1
   }
   incr buffered
 }
-note "fanout: new loads of $buffered existing nets behind $buffer_count buffers"
+note "isolation: new loads of $buffered existing nets behind $buffer_count buffers"
 
 # Legalize only the new cells
 set locked {}
