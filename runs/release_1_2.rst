@@ -138,5 +138,15 @@ Trials
      - ECO_KEEP_PLACEMENT: a resized start cell stays locked where it still
        fits.
    * - e9
+     - Both rounds kept every start cell in place and took 4 and 9 resized
+       cells back to their size. Sign-off on the result: ``frozen``,
+       ``equiv`` and ``electrical`` passed, ``slack`` failed with -1.172 ns
+       at the slow corner (``u_stats/request_addr[0]`` to
+       ``u_stats/pair_valid``, 66 of 10,937 endpoints), hold +0.035 ns. The
+       paths run through start buffers (``buf_1``) that the patch had loaded.
+     - Isolation buffers: the new loads of every existing net behind buffers
+       of their own beside its driver; only release 1.1's cells frozen in the
+       rounds.
+   * - e10
      - See below.
      -

@@ -334,6 +334,38 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 193,822
+   * - fhlt_port_pair e2 (statistics-pair patch on release 1.1's partition, spread new cells, no ECO round)
+     - patch routed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+   * - fhlt_port_pair e7 (patch, first ECO round)
+     - ECO round routed
+     - sign-off -1.320
+     - sign-off -31.4
+     - sign-off +0.145
+     - 0
+     - 0
+     - not read
+   * - fhlt_port_pair e8 (patch, two ECO rounds, resized start cells moved)
+     - ECO rounds routed
+     - sign-off +0.318
+     - 0
+     - sign-off +0.034
+     - 0
+     - 0
+     - not read
+   * - fhlt_port_pair e9 (patch, two ECO rounds, start cells kept in place)
+     - ECO rounds routed
+     - sign-off -1.172
+     - sign-off -33.5
+     - sign-off +0.035
+     - 0
+     - 0
+     - not read
 
 From the clock tree on, the figures come from a session of our own on the
 stage's database with both corners loaded, with placement or global-route
