@@ -286,7 +286,7 @@ build/fhlt_port/pair/done: $(PAIR)/edits.tcl flow/scripts/patch.tcl flow/scripts
 # The top as released, streamed again with the patched partition inside
 pair-core: build/fhlt_core/pair/done
 
-build/fhlt_core/pair/done: release-1-1 build/fhlt_port/pair/done
+build/fhlt_core/pair/done: release-1-1 pair-port-views
 	mkdir -p $(CORE_FINAL) build/fhlt_core/pair build/fhlt_core/logs/ihp-sg13g2/fhlt_core/pair \
 	  build/fhlt_core/reports/ihp-sg13g2/fhlt_core/pair
 	cp $(CORE_RESULTS)/6_final.odb $(CORE_RESULTS)/6_final.def $(CORE_RESULTS)/6_final.v \
