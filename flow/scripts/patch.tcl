@@ -359,6 +359,34 @@ proc nearest_leaf {source x y} {
   return $best
 }
 
+# A new gate takes the place of a leaf buffer: its clock comes from the net
+# one level above the leaves, so that its registers' clock arrives about when
+# their neighbours' does. On a leaf, with 8 registers a gate, trial e9's
+# registers had their clock 0.755 ns after the mean and a clock slew of 482 ps.
+proc nearest_branch {source x y} {
+  set best ""
+  set best_distance 1e30
+  dict for {name entry} $::leaves {
+    lassign $entry leaf_source net
+    if {$leaf_source ne $source} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set parent [[$driver findITerm A] getNet]
+    if {$parent eq "NULL" || [llength [$parent getBTerms]] || [net_loads $parent] >= $::leaf_limit} continue
+    lassign [centre $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $parent
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { return [nearest_leaf $source $x $y] }
+  return $best
+}
+
 # Registers on the clock port or an existing gate
 set gated {}
 foreach entry $::patch_registers {
@@ -398,7 +426,7 @@ proc split_group {insts limit} {
 
 dict for {name gate} $::patch_gates {
   if {![dict exists $gated $name]} { error "patch: new gate $name clocks no new register" }
-  set groups [split_group [dict get $gated $name] $::leaf_limit]
+  set groups [split_group [dict get $gated $name] $::env(PATCH_GATE_GROUP)]
   set gclk [[$gate findITerm GCLK] getNet]
   foreach pin [$gclk getITerms] {
     if {[$pin getInst] ne $gate} { error "patch: gated clock [$gclk getName] already has loads" }
@@ -427,7 +455,7 @@ dict for {name gate} $::patch_gates {
     set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    set leaf [nearest_leaf $::env(PATCH_CLOCK) $x $y]
+    set leaf [nearest_branch $::env(PATCH_CLOCK) $x $y]
     [$copy findITerm CLK] connect $leaf
     note "gate [$copy getName] for [llength $group] registers on leaf [$leaf getName]"
     incr index
