@@ -147,6 +147,19 @@ Trials
      - Isolation buffers: the new loads of every existing net behind buffers
        of their own beside its driver; only release 1.1's cells frozen in the
        rounds.
+   * - e9, full sign-off
+     - ``signoff run signoff/fhlt_port_pair.toml`` on e9's layout: 29 checks
+       passed (among them ``drc`` with the extra rules in 1,127 s, ``lvs``,
+       ``antenna``, ``ir``, ``frozen``, ``equiv``, ``rtl``, ``gatesim``,
+       ``bench``, ``coverage``, ``mutants`` and ``rebuilt`` against e9's own
+       views), ``slack`` and ``clocks`` failed. The new clock gates sat on
+       leaves with 8 registers each, and their registers' clock came 0.755 ns
+       after the mean (``port_skew``, at most 0.5 ns) with 482 ps of slew (at
+       most 150 ps).
+     - New clock gates in groups of 4, clocked from the net above the leaves.
    * - e10
+     - Isolation buffers: 412 buffers on 381 nets, 1,104 cells added in all.
      - See below.
-     -
+   * - e11
+     - Isolation buffers and the new clock gates.
+     - See below.
