@@ -159,7 +159,13 @@ Trials
      - New clock gates in groups of 4, clocked from the net above the leaves.
    * - e10
      - Isolation buffers: 412 buffers on 381 nets, 1,104 cells added in all.
-     - See below.
+       The first round left -0.353 ns and the second +0.622 ns (flow
+       extraction). Sign-off on the result: ``slack`` passed (setup
+       +0.263 ns, hold +0.035 ns at their worst corners), ``frozen``,
+       ``equiv`` and ``electrical`` passed, ``clocks`` failed as in e9
+       (0.796 ns after the mean, 492 ps of slew), since e10 kept e9's clock
+       gates.
+     - The clock gates of e11.
    * - e11
      - Isolation buffers and the new clock gates.
      - See below.

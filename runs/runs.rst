@@ -366,6 +366,14 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - not read
+   * - fhlt_port_pair e10 (patch with isolation buffers, two ECO rounds, start cells kept in place)
+     - ECO rounds routed
+     - sign-off +0.263
+     - 0
+     - sign-off +0.035
+     - 0
+     - 0
+     - not read
 
 From the clock tree on, the figures come from a session of our own on the
 stage's database with both corners loaded, with placement or global-route
