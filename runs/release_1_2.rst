@@ -164,8 +164,47 @@ Trials
        +0.263 ns, hold +0.035 ns at their worst corners), ``frozen``,
        ``equiv`` and ``electrical`` passed, ``clocks`` failed as in e9
        (0.796 ns after the mean, 492 ps of slew), since e10 kept e9's clock
-       gates.
+       gates. Its ``frozen`` figures: 1,148 cells added, 143 removed, 1
+       resized, none moved, 2,642 nets rerouted.
      - The clock gates of e11.
    * - e11
-     - Isolation buffers and the new clock gates.
-     - See below.
+     - Isolation buffers, and the new clock gate as 17 clones of 4 registers
+       each on the net above the leaves. Before the rounds -2.279 ns, after
+       the first -1.568 ns, after the second +0.414 ns (flow extraction).
+       Sign-off on the result: ``slack`` passed (setup +0.008 ns, hold
+       +0.034 ns), ``frozen`` (1,156 cells added, 143 removed, 1 resized, none
+       moved, 2,650 nets rerouted), ``equiv`` and ``electrical`` passed.
+       ``clocks`` passed the port skew (0.402 ns, at most 0.5 ns) and failed
+       the clock slew: 306 ps at the typical corner on 48 register clock
+       pins, against 150 ps.
+     - A clock buffer after each clone (What stands).
+
+What stands
+-----------
+
+The patch is proved and placed as asked: on trial e10's and e11's layouts sign-off's
+``frozen`` (pins, pin order, outline, placement and clock tree of release
+1.1's partition, with the 143 removed gates, the 70 new registers and the new
+clock gate's clones listed under ``except``) and ``equiv`` (against the
+resynthesised RTL, scan as inserted) pass, and setup and hold are met at
+every corner in both modes (+0.263 ns and +0.035 ns). Trial e9's full
+partition sign-off passed every other check but ``slack`` and ``clocks``,
+DRC with the extra rules and LVS among them.
+
+What fails is the clock of the new registers. The kit's only clock gate with
+a test enable, ``sg13g2_slgcp_1``, is too weak to drive even four registers
+spread by the patch's placement, so their clock slew stays over 150 ps (306
+ps at the typical corner in trial e11, 492 ps in e10). Below the existing
+gates the tree builder put a ``sg13g2_buf_16`` after each gate, and the next
+patch stage should do the same (a clock buffer after each clone at its
+registers' centre) and take the clones' clock from two levels above the
+leaves.
+
+Not yet made: the top's release 1.2 sign-off (its configuration, with
+``[frozen]`` on release 1.1's top and the partition's new views, is in place,
+and the re-streamed top GDS of release 1.1's partition equals release 1.1's,
+sha256 ``8c8cca01...``), flat timing and the model table on release 1.2's
+views, the committed views in ``views/release_1_2``, the clean run of
+release 1.2 (``make signoff RUN_NAME=clean-5 RECORD=--record``, since the new
+configurations have no recorded figures yet, then the plain call again) and
+both ``--release`` runs.

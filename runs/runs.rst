@@ -374,6 +374,14 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - not read
+   * - fhlt_port_pair e11 (as e10, new clock gates in groups of 4 above the leaves)
+     - ECO rounds routed
+     - sign-off +0.008
+     - 0
+     - sign-off +0.034
+     - 0
+     - 0
+     - not read
 
 From the clock tree on, the figures come from a session of our own on the
 stage's database with both corners loaded, with placement or global-route

@@ -107,8 +107,15 @@ timing).
 
 ## Open items
 
-Nothing is waived, and these weaknesses fail no check. The release 1.1
-record gives each in full.
+Release 1.2 is not signed off. On the development build its partition
+passes setup, hold, frozen placement and equivalence with the patch and two
+ECO rounds (trial e10), and the new clock gates' registers miss the clock
+slew limit (trial e11, `signoff/pending`). The top's release 1.2 sign-off,
+the flat timing and model table on release 1.2's views, the clean run and
+the release runs have not been made (release 1.2 record, Trials).
+
+Nothing is waived in release 1.1, and these weaknesses fail no check. The
+release 1.1 record gives each in full.
 
 - The hand-off models keep three gaps of the Liberty format against flat
   timing, each held to a bound by `make model-timing`. Hold out of a
