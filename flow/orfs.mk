@@ -82,7 +82,7 @@ PATCH_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/patch
 patch:
 	mkdir -p $(WORK_HOME)/patch
 	PATCH_BASE=$(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/$(PATCH_FROM) PATCH_EDITS=$(abspath $(PATCH_EDITS)) \
-	  PATCH_REPORT=$(WORK_HOME)/patch/patch_report.txt PATCH_CLOCK=clk PATCH_DIODE=sg13g2_antennanp PATCH_LEAF_FANOUT=8 PATCH_GATE_GROUP=4 PATCH_BIN_UTIL=$(PATCH_BIN_UTIL) PATCH_BUFFER=sg13g2_buf_4 \
+	  PATCH_REPORT=$(WORK_HOME)/patch/patch_report.txt PATCH_CLOCK=clk PATCH_DIODE=sg13g2_antennanp PATCH_LEAF_FANOUT=8 PATCH_GATE_GROUP=4 PATCH_BIN_UTIL=$(PATCH_BIN_UTIL) PATCH_BUFFER=sg13g2_buf_4 PATCH_CLOCK_BUFFER=sg13g2_buf_8 \
 	  $(ORFS) FLOW_VARIANT=patch RUN_SCRIPT=$(ROOT)/flow/scripts/patch.tcl RUN_LOG_NAME_STEM=6_0_patch run
 	$(ORFS) FLOW_VARIANT=patch do-6_report
 	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc

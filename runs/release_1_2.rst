@@ -61,8 +61,11 @@ The equivalence proof of sign-off decides.
   rather than the ``rst_n`` port), and puts the new loads of an existing net
   over 8 loads behind buffers of their own;
 - makes the new registers scan flops, clocked from the nearest leaf of the
-  existing tree, and the new clock gate one clone for every 8 of its
-  registers, each on a leaf;
+  existing tree, and the new clock gate one clone for every 4 of its
+  registers (split by place), each clocked from the tree's net one level
+  above the nearest leaf and driving its registers through a
+  ``sg13g2_buf_8`` at their centre, as the tree builder puts a buffer after
+  each existing gate;
 - inserts the new flops into the nearest chain as one run;
 - legalizes the new cells with every start cell locked, destroys the wires of
   the nets whose pins changed, and routes them with the incremental global

@@ -424,6 +424,8 @@ proc split_group {insts limit} {
                  [split_group [lrange $sorted $half end] $limit]]
 }
 
+set clock_buffer [$::db findMaster $::env(PATCH_CLOCK_BUFFER)]
+if {$clock_buffer eq "NULL"} { error "patch: no cell $::env(PATCH_CLOCK_BUFFER)" }
 dict for {name gate} $::patch_gates {
   if {![dict exists $gated $name]} { error "patch: new gate $name clocks no new register" }
   set groups [split_group [dict get $gated $name] $::env(PATCH_GATE_GROUP)]
@@ -443,21 +445,31 @@ dict for {name gate} $::patch_gates {
       [$copy findITerm GCLK] connect $net
       lappend new_insts $copy
     }
+    # A clock buffer at the group's centre drives its registers, as the tree
+    # builder puts one below each gate: the gate (a size-1 cell) alone drove
+    # groups spread over up to 230 um with 306 ps of clock slew in trial e11.
+    set buffer [odb::dbInst_create $block $clock_buffer [db_name ${name}_clkbuf$index]]
+    set buffered_net [odb::dbNet_create $block [$gclk getName]_clkbuf$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered_net
+    lappend new_insts $buffer
     set xs {}
     set ys {}
     foreach inst $group {
-      [$inst findITerm CLK] connect $net
+      [$inst findITerm CLK] connect $buffered_net
       lassign [centre $inst] x y
       lappend xs $x
       lappend ys $y
     }
     set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
     set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     set leaf [nearest_branch $::env(PATCH_CLOCK) $x $y]
     [$copy findITerm CLK] connect $leaf
-    note "gate [$copy getName] for [llength $group] registers on leaf [$leaf getName]"
+    note "gate [$copy getName] for [llength $group] registers behind [$buffer getName] on leaf [$leaf getName]"
     incr index
   }
 }
