@@ -258,9 +258,11 @@ $(PAIR)/edits.tcl: $(PORT_FINAL)/1_2_yosys.v build/fhlt_port/eco/done scripts/ec
 # partition's own. The first repairs the new logic on sign-off's extraction of
 # the start's nets, with none yet for the new ones, and left -0.73 ns of setup
 # at the slow corner (trial e7); the second repairs on the extraction of the
-# first's layout, to a margin.
+# first's layout, to a margin. Sign-off read 0.42 ns less setup than the
+# round's own timing after it (trial e14: +0.368 ns at a margin of 0.3, and
+# -0.049 ns in sign-off), hence 0.6.
 PORT_ROUND1 = build/fhlt_port/results/ihp-sg13g2/fhlt_port/pair_round1
-PORT_PAIR_SETUP_MARGIN ?= 0.3
+PORT_PAIR_SETUP_MARGIN ?= 0.6
 pair-port: build/fhlt_port/pair/done
 
 build/fhlt_port/pair/done: $(PAIR)/edits.tcl flow/scripts/patch.tcl flow/scripts/eco.tcl scripts/antenna_strict.sh

@@ -61,11 +61,13 @@ The equivalence proof of sign-off decides.
   rather than the ``rst_n`` port), and puts the new loads of an existing net
   over 8 loads behind buffers of their own;
 - makes the new registers scan flops, clocked from the nearest leaf of the
-  existing tree, and the new clock gate one clone for every 4 of its
-  registers (split by place), each clocked from the tree's net one level
-  above the nearest leaf and driving its registers through a
-  ``sg13g2_buf_8`` at their centre, as the tree builder puts a buffer after
-  each existing gate;
+  existing tree, and puts the new clock gate at the centre of its 68
+  registers with a tree of the kit's buffers below it, as the tree builder
+  does below the existing gates: a ``sg13g2_buf_8`` at the centre of each
+  group of 4 registers (split by place), and ``sg13g2_buf_16`` trunks beside
+  the gate, each driving up to 8 of those; the gate is clocked from the
+  tree's net four levels above the nearest leaf, so that its registers get
+  their clock about when their neighbours do;
 - inserts the new flops into the nearest chain as one run;
 - legalizes the new cells with every start cell locked, destroys the wires of
   the nets whose pins changed, and routes them with the incremental global
@@ -180,7 +182,55 @@ Trials
        ``clocks`` passed the port skew (0.402 ns, at most 0.5 ns) and failed
        the clock slew: 306 ps at the typical corner on 48 register clock
        pins, against 150 ps.
-     - A clock buffer after each clone (What stands).
+     - A clock buffer after each clone.
+   * - e12
+     - A ``sg13g2_buf_8`` at the centre of each clone's 4 registers. On the
+       patched layout, before the rounds, ``clocks`` passed (clock slew 82 ps
+       at most, on an existing register; port skew 0.364 ns at the slow
+       corner). After the second round (+0.186 ns, flow extraction) sign-off
+       found -0.268 ns of setup at the slow corner on 29 endpoints, all of
+       them the clones' enable (``GATE``): the enable reached the 17 clones
+       through a fanout tree of 1.1 ns, and each clone's clock, one level
+       above the leaves, came 0.24 ns before the launching register's.
+       ``frozen``, ``equiv``, ``electrical`` passed. On the top (e12's views),
+       ``slack`` (+0.357 / +0.085 ns), ``clocks`` and ``electrical`` passed;
+       ``frozen`` stopped, since the top's release 1.2 database is a copy of
+       release 1.1's and sign-off does not take the final layout as its own
+       start. With release 1.1's DEF (the file that the release 1.1 record's
+       checksum names) as the start, ``frozen`` passed.
+     - One gate, with a buffer tree below it, clocked two levels above the
+       leaves.
+   * - e13
+     - One gate at its 68 registers' centre, 3 ``sg13g2_buf_16`` trunks
+       beside it and 17 ``sg13g2_buf_8`` branches at groups of 4 registers,
+       the gate on the net two levels above the nearest leaf. On the patched
+       layout the clock slew passed (91 ps at most) and the port skew failed
+       at the slow corner: 0.632 ns (at most 0.5), since gate, trunk and
+       branch took 0.85 ns (0.37, 0.26 and 0.22 ns) where each level of the
+       tree takes about 0.11 ns. The enable now drives one pin. Stopped in the
+       first round.
+     - The gate four levels above the leaves.
+   * - e14
+     - The gate on ``clknet_3_5_1_clk_regs``, four levels above the leaves.
+       On the patched layout ``clocks`` passed (port skew 0.405 ns at the
+       slow corner, clock slew 89 ps). The first round left -0.099 ns and
+       the second +0.368 ns at its margin of 0.3 ns (flow extraction).
+       Sign-off on the result: ``clocks``, ``frozen``, ``equiv`` and
+       ``electrical`` passed, ``slack`` failed by -0.049 ns at the slow
+       corner on 6 endpoints (``u_stats/request_addr[0]`` to
+       ``u_stats/sum_latch[18]``, the read decode into the high half's
+       latch); hold +0.034 ns. Sign-off read 0.42 ns less than the round, as
+       in e11 (0.41 ns).
+     - The second round again, at a margin of 0.6 ns.
+   * - e15
+     - The second round of e14 again at 0.6 ns. It stopped once on DPL-0033:
+       a start cell that the round had resized overlapped a new inverter of
+       the patch, which the round held with the unchanged cells. Such a
+       patch cell is now unlocked so that the legalizer moves it (one cell).
+       The round left +0.570 ns (flow extraction). Sign-off on the result:
+       ``slack`` passed (setup +0.281 ns, hold +0.034 ns), ``clocks``,
+       ``frozen``, ``equiv`` and ``electrical`` passed.
+     - Views, then sign-off at both levels (What stands).
 
 What stands
 -----------

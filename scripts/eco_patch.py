@@ -893,7 +893,7 @@ def main():
             stream.write("  # new registers, on leaves of the existing clock tree\n")
             for instance, master, connections, clock_class in sorted(new_flops):
                 stream.write(f'  "{instance}",\n')
-            stream.write("  # new clock gates, their clones and their clock buffers\n")
+            stream.write("  # new clock gates and the clock buffers below them\n")
             for name, master, connections in sorted(new_gate_edits):
                 stream.write(f'  "{name}*",\n')
             stream.write("]\n")

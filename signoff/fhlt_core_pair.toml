@@ -15,9 +15,12 @@ synth = "build/fhlt_core/results/ihp-sg13g2/fhlt_core/base/1_2_yosys.v"
 odb = "build/fhlt_core/results/ihp-sg13g2/fhlt_core/$variant/6_final.odb"
 gds = "build/fhlt_core/results/ihp-sg13g2/fhlt_core/$variant/6_final.gds"
 
-# Release 1.1's top after its ECO round is the start, and nothing of it may change
+# Release 1.1's top after its ECO round is the start, and nothing of it may change.
+# The start is its DEF, the file that the release 1.1 record's checksum names:
+# the release 1.2 database is a copy of release 1.1's, and sign-off does not
+# take the final layout itself as its start.
 [frozen]
-start = "build/fhlt_core/results/ihp-sg13g2/fhlt_core/eco/6_final.odb"
+start = "build/fhlt_core/results/ihp-sg13g2/fhlt_core/eco/6_final.def"
 keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]

@@ -18,7 +18,7 @@ gds = "build/fhlt_port/results/ihp-sg13g2/fhlt_port/$variant/6_final.gds"
 [frozen]
 start = "build/fhlt_port/results/ihp-sg13g2/fhlt_port/eco/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the removed gates fed only the logic that the patch replaces; the new registers hang on the existing tree, on its leaves or behind the clones of their clock gate and a clock buffer after each, so they are new sinks and cells of the clock tree"
+reason = "the removed gates fed only the logic that the patch replaces; the new registers hang on the existing tree, on its leaves or behind their clock gate and the buffers below it, so they are new sinks and cells of the clock tree"
 
 [[mode]]
 name = "func"

@@ -280,7 +280,10 @@ dict for {name marked} $marked_pins {
 # With ECO_KEEP_PLACEMENT set (a level under a frozen placement: a file of
 # the frozen cells' names), no frozen cell moves. A resized one stays where it
 # was and the other cells make room; one that would overlap another frozen
-# cell goes back to its former size.
+# cell goes back to its former size. A cell of the patch that a resized
+# frozen cell now overlaps is unlocked, so that the legalizer moves it (in
+# trial e15 a locked new inverter under a resized frozen or3_2 stopped the
+# round on DPL-0033).
 proc lock_cells {block before resized} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -293,13 +296,21 @@ proc lock_cells {block before resized} {
   return $locked
 }
 
-proc overlapping {block inst frozen} {
+proc overlaps {block inst} {
   set box [$inst getBBox]
+  set found {}
   foreach other [$block getInsts] {
-    if {$other eq $inst || ![dict exists $frozen [$other getName]] || ![$other isPlaced]} continue
+    if {$other eq $inst || ![$other isPlaced]} continue
     set other_box [$other getBBox]
     if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
-        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} { return 1 }
+        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} { lappend found $other }
+  }
+  return $found
+}
+
+proc overlapping {block inst frozen} {
+  foreach other [overlaps $block $inst] {
+    if {[dict exists $frozen [$other getName]]} { return 1 }
   }
   return 0
 }
@@ -324,6 +335,13 @@ if {[env_var_exists_and_non_empty ECO_KEEP_PLACEMENT]} {
       set former [[ord::get_db] findMaster [lindex [dict get $before [$inst getName]] 0]]
       note "resized [$inst getName] ([[$inst getMaster] getName]) would overlap a frozen cell and keeps [$former getName]"
       $inst swapMaster $former
+    } else {
+      foreach other [overlaps $block $inst] {
+        if {[$other getPlacementStatus] eq "LOCKED" && ![dict exists $frozen [$other getName]]} {
+          $other setPlacementStatus PLACED
+          note "patch cell [$other getName] unlocked under resized [$inst getName]"
+        }
+      }
     }
   }
 } else {

@@ -359,11 +359,14 @@ proc nearest_leaf {source x y} {
   return $best
 }
 
-# A new gate takes the place of a leaf buffer: its clock comes from the net
-# one level above the leaves, so that its registers' clock arrives about when
-# their neighbours' does. On a leaf, with 8 registers a gate, trial e9's
-# registers had their clock 0.755 ns after the mean and a clock slew of 482 ps.
-proc nearest_branch {source x y} {
+# A new gate takes the place of a branch of the tree: its clock comes from
+# the net LEVELS above the nearest leaf, so that its registers, behind the
+# gate and its buffers, get their clock about when their neighbours do. On a
+# leaf, with 8 registers a gate, trial e9's registers had their clock 0.755 ns
+# after the mean and a clock slew of 482 ps. Behind the gate, a trunk and a
+# branch buffer took 0.85 ns at the slow corner (trial e13), against about
+# 0.11 ns for each level of the tree.
+proc nearest_branch {source x y levels} {
   set best ""
   set best_distance 1e30
   dict for {name entry} $::leaves {
@@ -373,13 +376,22 @@ proc nearest_branch {source x y} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    set parent [[$driver findITerm A] getNet]
-    if {$parent eq "NULL" || [llength [$parent getBTerms]] || [net_loads $parent] >= $::leaf_limit} continue
+    if {$driver eq ""} continue
     lassign [centre $driver] dx dy
+    set branch ""
+    for {set level 0} {$level < $levels} {incr level} {
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { set branch ""; break }
+      set branch [[$driver findITerm A] getNet]
+      if {$branch eq "NULL" || [llength [$branch getBTerms]]} { set branch ""; break }
+      set driver ""
+      foreach iterm [$branch getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+    }
+    if {$branch eq "" || [net_loads $branch] >= $::leaf_limit} continue
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$distance < $best_distance} {
-      set best $parent
+      set best $branch
       set best_distance $distance
     }
   }
@@ -424,54 +436,73 @@ proc split_group {insts limit} {
                  [split_group [lrange $sorted $half end] $limit]]
 }
 
-set clock_buffer [$::db findMaster $::env(PATCH_CLOCK_BUFFER)]
-if {$clock_buffer eq "NULL"} { error "patch: no cell $::env(PATCH_CLOCK_BUFFER)" }
+# Each new gate stays one cell, at its registers' centre, so that its enable
+# drives one pin. Trial e12 cloned it once for every 4 registers, and the
+# enable then reached the 17 clones through a fanout tree of 1.1 ns, which
+# missed setup at the clones by 0.268 ns. Below the gate a tree of the kit's
+# buffers, as the tree builder puts below the existing gates: trunk buffers
+# beside the gate, each driving up to 8 branch buffers, and a branch buffer
+# at the centre of each group of registers (a size-1 gate alone drove groups
+# spread over up to 230 um with 306 ps of clock slew in trial e11).
+proc clock_buffer_on {master name input x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master [db_name $name]]
+  set output [odb::dbNet_create [ord::get_db_block] [db_name ${name}_net]]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $output]
+}
+proc mean_centre {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+set branch_master [$::db findMaster $::env(PATCH_CLOCK_BUFFER)]
+set trunk_master [$::db findMaster $::env(PATCH_TRUNK_BUFFER)]
+if {$branch_master eq "NULL" || $trunk_master eq "NULL"} { error "patch: no cell $::env(PATCH_CLOCK_BUFFER) or $::env(PATCH_TRUNK_BUFFER)" }
 dict for {name gate} $::patch_gates {
   if {![dict exists $gated $name]} { error "patch: new gate $name clocks no new register" }
-  set groups [split_group [dict get $gated $name] $::env(PATCH_GATE_GROUP)]
+  set registers [dict get $gated $name]
   set gclk [[$gate findITerm GCLK] getNet]
   foreach pin [$gclk getITerms] {
     if {[$pin getInst] ne $gate} { error "patch: gated clock [$gclk getName] already has loads" }
   }
+  lassign [mean_centre $registers] gx gy
+  $gate setLocation $gx $gy
+  $gate setPlacementStatus PLACED
+  set groups [split_group $registers $::env(PATCH_GATE_GROUP)]
+  # Branch buffers first, placed at their groups; the trunks then take them
+  # in groups of up to 8, split by place
+  set branches {}
   set index 0
   foreach group $groups {
-    if {$index == 0} {
-      set copy $gate
-      set net $gclk
-    } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] [db_name ${name}_clone$index]]
-      foreach pin {GATE SCE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-      set net [odb::dbNet_create $block [$gclk getName]_clone$index]
-      [$copy findITerm GCLK] connect $net
-      lappend new_insts $copy
-    }
-    # A clock buffer at the group's centre drives its registers, as the tree
-    # builder puts one below each gate: the gate (a size-1 cell) alone drove
-    # groups spread over up to 230 um with 306 ps of clock slew in trial e11.
-    set buffer [odb::dbInst_create $block $clock_buffer [db_name ${name}_clkbuf$index]]
-    set buffered_net [odb::dbNet_create $block [$gclk getName]_clkbuf$index]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffered_net
+    lassign [mean_centre $group] x y
+    lassign [clock_buffer_on $branch_master ${name}_clkbuf$index $gclk $x $y] buffer net
+    foreach inst $group { [$inst findITerm CLK] connect $net }
     lappend new_insts $buffer
-    set xs {}
-    set ys {}
-    foreach inst $group {
-      [$inst findITerm CLK] connect $buffered_net
-      lassign [centre $inst] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    set leaf [nearest_branch $::env(PATCH_CLOCK) $x $y]
-    [$copy findITerm CLK] connect $leaf
-    note "gate [$copy getName] for [llength $group] registers behind [$buffer getName] on leaf [$leaf getName]"
+    lappend branches $buffer
     incr index
   }
+  set trunk_index 0
+  foreach trunk_group [split_group $branches $::leaf_limit] {
+    lassign [clock_buffer_on $trunk_master ${name}_clktrunk$trunk_index $gclk $gx $gy] trunk net
+    foreach buffer $trunk_group {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+    }
+    lappend new_insts $trunk
+    incr trunk_index
+  }
+  set branch [nearest_branch $::env(PATCH_CLOCK) $gx $gy $::env(PATCH_GATE_LEVELS)]
+  [$gate findITerm CLK] connect $branch
+  note "gate [$gate getName] for [llength $registers] registers behind $trunk_index trunk and $index branch buffers, on [$branch getName]"
 }
 
 # Scan chain
