@@ -24,11 +24,12 @@ configurations, ``signoff/fhlt_port_pair.toml`` and
 Status
 ------
 
-This record is of the development build (trials e1 to e5 below, on a copy of
-run clean-4's build). The clean run of release 1.2 (``make signoff`` in a
-fresh clone beside the locked limits) and the ``--release`` runs have not
-been made yet, so release 1.2 is not signed off. Figures below name their
-trial.
+This record is of the development build (trials e1 to e16 below, on a copy
+of run clean-4's build). Release 1.2 is not signed off: the clean run
+(``make signoff`` in a fresh clone beside the locked limits) and the
+``--release`` runs have not been made, and the layout that passed sign-off
+at both levels (trial e15) fails two own checks, which trial e16 addresses.
+Figures below name their trial.
 
 How the patch is made
 ---------------------
@@ -230,34 +231,100 @@ Trials
        The round left +0.570 ns (flow extraction). Sign-off on the result:
        ``slack`` passed (setup +0.281 ns, hold +0.034 ns), ``clocks``,
        ``frozen``, ``equiv`` and ``electrical`` passed.
-     - Views, then sign-off at both levels (What stands).
+     - Views, then sign-off at both levels.
+   * - e15, sign-off
+     - ``make pair-views`` wrote the release 1.2 views (committed in
+       ``views/release_1_2``). ``signoff run signoff/fhlt_port_pair.toml
+       --record``: SIGNOFF PASS, 31 checks passed (among them ``drc`` in
+       929 s, ``lvs``, ``antenna``, ``ir``, ``frozen``, ``equiv``, ``rtl``,
+       ``gatesim``, ``bench``, ``coverage``, ``mutants``, ``rebuilt``).
+       ``signoff run signoff/fhlt_core_pair.toml --record`` with every check
+       but ``drc``: 31 passed (``frozen``, ``levels``, ``rebuilt``, ``lvs``,
+       ``slack`` +0.357 / +0.085 ns among them). Own checks (``make -k -j3
+       own-checks``): four-state, scan shift (5,402 flops a partition, all
+       shifted through), hold buffers, TopMetal2 spacing, H-tree layers, the
+       model table (144 rows, no miss) and flat timing passed; two failed.
+       ``floorplan-check``: the 70 new flops were all in one chain (2,736
+       against 2,666; the rule is within one flop). ``tap-report``: the
+       partition's skew, latest less earliest register, 0.555 ns at the slow
+       corner against the specification's 0.5 ns, from the new registers
+       (``clocks`` judges the latest against the mean, 0.400 ns).
+     - The new flops shared among the chains; the gate six levels above the
+       leaves (its enable had 1.26 ns of setup at the gate).
+   * - e16
+     - Patch with the new flops split 35 and 35 into the two chains and the
+       gate on ``clknet_2_2_1_clk_regs``, six levels above the leaves. Made
+       after the record's figures below; see the run table for how far it
+       went.
+     - 
 
 What stands
 -----------
 
-The patch is proved and placed as asked: on trial e10's and e11's layouts sign-off's
-``frozen`` (pins, pin order, outline, placement and clock tree of release
-1.1's partition, with the 143 removed gates, the 70 new registers and the new
-clock gate's clones listed under ``except``) and ``equiv`` (against the
-resynthesised RTL, scan as inserted) pass, and setup and hold are met at
-every corner in both modes (+0.263 ns and +0.035 ns). Trial e9's full
-partition sign-off passed every other check but ``slack`` and ``clocks``,
-DRC with the extra rules and LVS among them.
+Trial e15 is the first release 1.2 layout that passes sign-off at both
+levels on the development build: the partition's full run (SIGNOFF PASS, 31
+checks) and the top's run of every check but ``drc``. Its figures, against
+release 1.1 (run clean-4):
 
-What fails is the clock of the new registers. The kit's only clock gate with
-a test enable, ``sg13g2_slgcp_1``, is too weak to drive even four registers
-spread by the patch's placement, so their clock slew stays over 150 ps (306
-ps at the typical corner in trial e11, 492 ps in e10). Below the existing
-gates the tree builder put a ``sg13g2_buf_16`` after each gate, and the next
-patch stage should do the same (a clock buffer after each clone at its
-registers' centre) and take the clones' clock from two levels above the
-leaves.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-Not yet made: the top's release 1.2 sign-off (its configuration, with
-``[frozen]`` on release 1.1's top and the partition's new views, is in place,
-and the re-streamed top GDS of release 1.1's partition equals release 1.1's,
-sha256 ``8c8cca01...``), flat timing and the model table on release 1.2's
-views, the committed views in ``views/release_1_2``, the clean run of
-release 1.2 (``make signoff RUN_NAME=clean-5 RECORD=--record``, since the new
-configurations have no recorded figures yet, then the plain call again) and
-both ``--release`` runs.
+   * - Figure
+     - Release 1.1 (clean-4)
+     - Release 1.2 (trial e15)
+   * - Partition setup / hold, sign-off
+     - +0.385 / +0.029 ns
+     - +0.281 / +0.034 ns
+   * - Top setup / hold, sign-off with the partition's views
+     - +0.357 / +0.088 ns
+     - +0.357 / +0.085 ns
+   * - Flat setup / hold, func, full parasitics (``make flat-timing``)
+     - +0.357 / +0.062 ns
+     - +0.310 / +0.049 ns
+   * - Partition skew, latest less earliest register, slow corner (``make tap-report``; 0.5 ns)
+     - 0.271 ns
+     - 0.555 ns (fails)
+   * - Partition port skew, latest against the mean, slow corner (``clocks``; 0.5 ns)
+     - within
+     - 0.400 ns
+   * - Partition clock slew, typical corner
+     - within 150 ps
+     - 89 ps
+   * - ``frozen`` at the partition
+     - not applicable
+     - pass: 1,156 cells added, 143 removed, 15 resized, 0 moved, 2,671 nets rerouted
+   * - ``equiv`` at the partition
+     - not applicable
+     - pass: 5,402 registers, 239 outputs, 624 macro inputs proved
+   * - ``frozen`` at the top
+     - not applicable
+     - pass: netlist, placement, base layers, pins, pin order, outline and clock tree unchanged
+   * - Partition cell area
+     - 653,707 um2 (recorded)
+     - 669,831 um2
+   * - Mutants caught, partition / top
+     - 29 of 30 / 30 of 30
+     - 29 of 30 / 30 of 30
+   * - Coverage lines / branches, partition / top
+     - 100 / 99.3%, 98.6 / 97.8%
+     - 100 / 99.3%, 98.6 / 97.8%
+
+The top's ``drc`` on trial e15's layout was started after the rest and is
+not part of these figures. Flat timing passed in both modes at both corners
+(func +0.310 / +0.049 ns, shift +3.131 / +0.049 ns), and the model table had
+144 rows and no miss.
+
+Two own checks fail on trial e15: the new flops make one scan chain 70 flops
+longer than the other (the floorplan check allows one), and the partition's
+skew, latest less earliest register, is 0.555 ns against the
+specification's 0.5 ns. Trial e16 shares the new flops between the chains
+(35 and 35) and clocks the new gate two levels higher, six above the leaves.
+Its views, sign-off and own checks decide; the committed views in
+``views/release_1_2`` are trial e15's until then.
+
+What an integrator takes for release 1.2: the partition's new timing models
+(``views/release_1_2/fhlt_port/fhlt_port_*.lib``) and constraints, its
+netlist and GDS from ``make pair-views`` (``build/views_pair/fhlt_port``),
+and the top's new timing models; the partition's LEF and the top's LEF,
+netlist and constraints are release 1.1's byte for byte.

@@ -5,7 +5,10 @@ One row per run that reached a stage worth recording. ``signoff.csv`` beside
 this file is written by ``make signoff RECORD=--record`` and holds the
 figures of both levels' sign-off runs: the partition's from run clean-2,
 which runs clean-3 and clean-4 repeat within 2%, and the top's from trial
-d4's build (recorded once for release 1.1), which run clean-4 repeats. Timing is at the slow
+d4's build (recorded once for release 1.1), which run clean-4 repeats. The
+release 1.2 configurations' figures (``fhlt_port_pair``, ``fhlt_core_pair``)
+come from trial e15's development build (the partition's full sign-off run,
+and the top's run without its DRC check), recorded with ``--record``. Timing is at the slow
 corner (setup) and the fast corner (hold), from the flow's own reports at the
 stage named. Hold before the clock tree is taken with ideal clocks and is not
 repaired yet. Area is the standard-cell area without the SRAMs.
@@ -382,6 +385,38 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - not read
+   * - fhlt_port_pair e12 (as e11, a clock buffer after each clone)
+     - ECO rounds routed
+     - sign-off -0.268
+     - sign-off -2.106
+     - sign-off +0.030
+     - 0
+     - 0
+     - not read
+   * - fhlt_port_pair e13 (one gate with a buffer tree, two levels above the leaves)
+     - patch routed, stopped in the first round
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+   * - fhlt_port_pair e14 (as e13, four levels above the leaves)
+     - ECO rounds routed
+     - sign-off -0.049
+     - sign-off -0.15
+     - sign-off +0.034
+     - 0
+     - 0
+     - not read
+   * - fhlt_port_pair e15 (e14's second round again at 0.6 ns; views and full sign-off)
+     - views, sign-off
+     - sign-off +0.281
+     - 0
+     - sign-off +0.034
+     - 0
+     - 0
+     - 669,831
 
 From the clock tree on, the figures come from a session of our own on the
 stage's database with both corners loaded, with placement or global-route

@@ -16,6 +16,23 @@ fhlt_core,setup_slack_ns,0.357251
 fhlt_core,synth_cells,6958
 fhlt_core,timed_endpoints,13389
 fhlt_core,wire_length_um,890997
+fhlt_core_pair,bench_passthrough_cycles,2
+fhlt_core_pair,bench_signatures_per_frame,15
+fhlt_core_pair,bench_tx_latency_cycles,5
+fhlt_core_pair,bench_updates_lost,0
+fhlt_core_pair,cell_area_um2,193821
+fhlt_core_pair,core_area_um2,6.79311e+06
+fhlt_core_pair,die_area_um2,6.84018e+06
+fhlt_core_pair,excepted_endpoints,2952
+fhlt_core_pair,exceptions,7
+fhlt_core_pair,hold_slack_ns,0.084709
+fhlt_core_pair,max_delays_ns,16
+fhlt_core_pair,period_ns,8.138
+fhlt_core_pair,power_mw,181.527
+fhlt_core_pair,setup_slack_ns,0.357251
+fhlt_core_pair,synth_cells,6958
+fhlt_core_pair,timed_endpoints,13389
+fhlt_core_pair,wire_length_um,890997
 fhlt_port,bench_passthrough_cycles,2
 fhlt_port,bench_signatures_per_frame,15
 fhlt_port,bench_tx_latency_cycles,5
@@ -32,3 +49,19 @@ fhlt_port,setup_slack_ns,0.385441
 fhlt_port,synth_cells,22780
 fhlt_port,timed_endpoints,32722
 fhlt_port,wire_length_um,1.85821e+06
+fhlt_port_pair,bench_passthrough_cycles,2
+fhlt_port_pair,bench_signatures_per_frame,15
+fhlt_port_pair,bench_tx_latency_cycles,5
+fhlt_port_pair,bench_updates_lost,0
+fhlt_port_pair,cell_area_um2,669831
+fhlt_port_pair,core_area_um2,1.41161e+06
+fhlt_port_pair,die_area_um2,1.43217e+06
+fhlt_port_pair,excepted_endpoints,0
+fhlt_port_pair,exceptions,2
+fhlt_port_pair,hold_slack_ns,0.034
+fhlt_port_pair,period_ns,8.138
+fhlt_port_pair,power_mw,40.6889
+fhlt_port_pair,setup_slack_ns,0.281372
+fhlt_port_pair,synth_cells,24657
+fhlt_port_pair,timed_endpoints,33144
+fhlt_port_pair,wire_length_um,2.00976e+06

@@ -19,10 +19,12 @@ partition is in [runs/fhlt_port_routed.png](runs/fhlt_port_routed.png).
 
 Release 1.1 is signed off. Run clean-4 (`make signoff` in a fresh clone
 beside the locked limits) gave SIGNOFF PASS at both levels and passed every
-own check, and `signoff/pending` is empty. Release 1.2, the statistics-pair
-change made as an ECO on release 1.1's routed partition, is built and
-partly signed off on the development build, and is not signed off: its clean
-run and release runs are still to be made (release 1.2 record).
+own check. Release 1.2, the statistics-pair change made as an ECO on release
+1.1's routed partition, is not signed off: on the development build (trial
+e15) the partition passed every sign-off check and the top every check but
+DRC, while two own checks fail (scan chain balance, skew in a partition);
+its clean run and release runs are still to be made (release 1.2 record).
+The table gives release 1.1.
 
 ## Targets and results
 
@@ -64,9 +66,9 @@ counts are not recorded.
 The requirements estimate 17,000 cells for a partition and 80,000 in all. At
 8 streams a port the partition synthesized to 37,705 cells, mostly the 560
 flip-flops of statistics and sequence state that each stream keeps
-([partition size](runs/fhlt_port_streams.rst)). We took `STREAMS = 4`, the
-accepted setting nearest the estimate, and corrected the plan to the
-measured size.
+([partition size](runs/fhlt_port_streams.rst)). The design takes
+`STREAMS = 4`, the accepted setting nearest the estimate, and the plan was
+corrected to the measured size.
 
 | Placed cells | Estimate | Corrected plan | clean-4 |
 |---|---|---|---|
@@ -107,12 +109,16 @@ timing).
 
 ## Open items
 
-Release 1.2 is not signed off. On the development build its partition
-passes setup, hold, frozen placement and equivalence with the patch and two
-ECO rounds (trial e10), and the new clock gates' registers miss the clock
-slew limit (trial e11, `signoff/pending`). The top's release 1.2 sign-off,
-the flat timing and model table on release 1.2's views, the clean run and
-the release runs have not been made (release 1.2 record, Trials).
+Release 1.2 is not signed off. Trial e15 (the flow scripts of revision
+dbcca80) passes sign-off (the top without
+its DRC check) with setup +0.281 / +0.357 ns and hold +0.034 / +0.085 ns
+(partition / top), `frozen` and `equiv` at the partition and `frozen` at
+the top; its new flops make one scan chain 70 flops longer than the other,
+and the partition's skew is 0.555 ns against 0.5 ns (`make floorplan-check`,
+`make tap-report`). Trial e16 shares the flops between the chains and
+clocks the new gate earlier; the committed release 1.2 views are e15's until
+its views and sign-off are made. The clean run and the release runs have
+not been made (release 1.2 record, What stands).
 
 Nothing is waived in release 1.1, and these weaknesses fail no check. The
 release 1.1 record gives each in full.
@@ -139,4 +145,4 @@ release 1.1 record gives each in full.
 
 - Release 1.0, revision 12575fb, run clean-3: [runs/release_1_0.rst](runs/release_1_0.rst).
 - Release 1.1, revision 8b1df39, run clean-4: [runs/release_1_1.rst](runs/release_1_1.rst).
-- Release 1.2, the statistics-pair change as an ECO on release 1.1's routed partition, not yet signed off: [runs/release_1_2.rst](runs/release_1_2.rst).
+- Release 1.2, the statistics-pair change as an ECO on release 1.1's routed partition, not yet signed off (development build, trial e15): [runs/release_1_2.rst](runs/release_1_2.rst).
