@@ -365,7 +365,10 @@ proc nearest_leaf {source x y} {
 # leaf, with 8 registers a gate, trial e9's registers had their clock 0.755 ns
 # after the mean and a clock slew of 482 ps. Behind the gate, a trunk and a
 # branch buffer took 0.85 ns at the slow corner (trial e13), against about
-# 0.11 ns for each level of the tree.
+# 0.11 ns for each level of the tree. Four levels up, the registers came
+# 0.400 ns after the mean, and the partition's skew (latest less earliest
+# register) was 0.555 ns against the 0.5 ns of the specification (trial e15,
+# make tap-report); the enable kept 1.26 ns of setup at the gate.
 proc nearest_branch {source x y levels} {
   set best ""
   set best_distance 1e30
@@ -506,11 +509,72 @@ dict for {name gate} $::patch_gates {
 }
 
 # Scan chain
-# The new flops go into the chain as one run after the existing flop nearest
-# to them whose Q feeds the next flop's scan input directly.
+# The new flops are shared among the chains so that their lengths stay
+# within one flop of each other (the floorplan check's rule; trial e15 put
+# all 70 into one chain, 2,736 against 2,666). They are split by place into
+# one run a chain, and each run goes after the flop of its chain nearest to
+# it whose Q feeds the next flop's scan input directly, in nearest-neighbour
+# order from there.
+proc chain_next {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} { lappend nets $out }
+      }
+    }
+  }
+  return $found
+}
+
 set scan_flops {}
 foreach entry $::patch_registers { lappend scan_flops [lindex $entry 0] }
 if {[llength $scan_flops]} {
+  set new_names {}
+  foreach inst $scan_flops { dict set new_names [$inst getName] 1 }
+  # Each chain's flops, walked from its scan input
+  set chains {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit] || [$bterm getNet] eq "NULL"} continue
+    set members {}
+    set net [$bterm getNet]
+    while 1 {
+      set next [chain_next $net]
+      if {[llength $next] != 1} { error "patch: scan chain $bit forks or breaks" }
+      lassign [lindex $next 0] kind item
+      if {$kind eq "port"} break
+      lappend members $item
+      set net [[$item findITerm Q] getNet]
+    }
+    dict set chains $bit $members
+  }
+  if {![dict size $chains]} { error "patch: no scan chain" }
+  # How many new flops each chain takes: the shortest first
+  set counts {}
+  dict for {bit members} $chains { dict set counts $bit 0 }
+  foreach inst $scan_flops {
+    set shortest ""
+    dict for {bit members} $chains {
+      set length [expr {[llength $members] + [dict get $counts $bit]}]
+      if {$shortest eq "" || $length < $shortest_length} {
+        set shortest $bit
+        set shortest_length $length
+      }
+    }
+    dict incr counts $shortest
+  }
+  # Runs by place, cut along the new flops' wider spread
   set xs {}
   set ys {}
   foreach inst $scan_flops {
@@ -518,67 +582,84 @@ if {[llength $scan_flops]} {
     lappend xs $x
     lappend ys $y
   }
-  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set new_names {}
-  foreach inst $scan_flops { dict set new_names [$inst getName] 1 }
-  set anchor ""
-  set next ""
-  set best_distance 1e30
-  foreach inst [$block getInsts] {
-    if {[dict exists $new_names [$inst getName]]} continue
-    set scan_in [$inst findITerm SCD]
-    if {$scan_in eq "NULL"} continue
-    set q [$inst findITerm Q]
-    if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
-    set follower ""
-    foreach load [[$q getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "SCD"} { set follower $load }
-    }
-    if {$follower eq ""} continue
-    lassign [centre $inst] x y
-    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$distance < $best_distance} {
-      set anchor $inst
-      set next $follower
-      set best_distance $distance
-    }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set keyed {}
+  foreach inst $scan_flops { lappend keyed [list [lindex [centre $inst] $axis] $inst] }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] { lappend sorted [lindex $pair 1] }
+  set runs {}
+  set first 0
+  dict for {bit count} $counts {
+    if {$count == 0} continue
+    lappend runs [lrange $sorted $first [expr {$first + $count - 1}]]
+    incr first $count
   }
-  if {$anchor eq ""} { error "patch: no chain flop to insert the new flops after" }
-
-  # Nearest neighbour order from the anchor
-  set order {}
-  set left $scan_flops
-  set current $anchor
-  while {[llength $left]} {
-    lassign [centre $current] x y
-    set best_index 0
+  # Each run to the chain, among those with a share left, whose anchor is nearest
+  set open_chains {}
+  dict for {bit count} $counts { if {$count > 0} { dict set open_chains $bit $count } }
+  foreach run $runs {
+    lassign [mean_centre $run] cx cy
+    set anchor ""
     set best_distance 1e30
-    set index 0
-    foreach inst $left {
-      lassign [centre $inst] ix iy
-      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-      if {$distance < $best_distance} {
-        set best_index $index
-        set best_distance $distance
+    dict for {bit count} $open_chains {
+      if {$count != [llength $run]} continue
+      foreach inst [dict get $chains $bit] {
+        if {[dict exists $new_names [$inst getName]]} continue
+        set q [$inst findITerm Q]
+        if {$q eq "NULL" || [$q getNet] eq "NULL"} continue
+        set follower ""
+        foreach load [[$q getNet] getITerms] {
+          if {[[$load getMTerm] getName] eq "SCD"} { set follower $load }
+        }
+        if {$follower eq ""} continue
+        lassign [centre $inst] x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set anchor $inst
+          set next $follower
+          set chain $bit
+          set best_distance $distance
+        }
       }
-      incr index
     }
-    set current [lindex $left $best_index]
-    lappend order $current
-    set left [lreplace $left $best_index $best_index]
-  }
+    if {$anchor eq ""} { error "patch: no chain flop to insert [llength $run] new flops after" }
+    dict unset open_chains $chain
 
-  set enable [[$anchor findITerm SCE] getNet]
-  set previous [[$anchor findITerm Q] getNet]
-  foreach inst $order {
-    [$inst findITerm SCE] connect $enable
-    [$inst findITerm SCD] connect $previous
-    set previous [[$inst findITerm Q] getNet]
+    # Nearest neighbour order from the anchor
+    set order {}
+    set left $run
+    set current $anchor
+    while {[llength $left]} {
+      lassign [centre $current] x y
+      set best_index 0
+      set best_distance 1e30
+      set index 0
+      foreach inst $left {
+        lassign [centre $inst] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance < $best_distance} {
+          set best_index $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set current [lindex $left $best_index]
+      lappend order $current
+      set left [lreplace $left $best_index $best_index]
+    }
+
+    set enable [[$anchor findITerm SCE] getNet]
+    set previous [[$anchor findITerm Q] getNet]
+    foreach inst $order {
+      [$inst findITerm SCE] connect $enable
+      [$inst findITerm SCD] connect $previous
+      set previous [[$inst findITerm Q] getNet]
+    }
+    $next disconnect
+    $next connect $previous
+    note "scan: [llength $order] flops into chain $chain after [$anchor getName], before [[$next getInst] getName]"
   }
-  $next disconnect
-  $next connect $previous
-  note "scan: [llength $order] flops after [$anchor getName], before [[$next getInst] getName]"
 }
 
 # Loads on existing nets

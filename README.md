@@ -110,9 +110,8 @@ timing).
 ## Open items
 
 Release 1.2 is not signed off. Trial e15 (the flow scripts of revision
-dbcca80) passes sign-off (the top without
-its DRC check) with setup +0.281 / +0.357 ns and hold +0.034 / +0.085 ns
-(partition / top), `frozen` and `equiv` at the partition and `frozen` at
+dbcca80) passes sign-off (the top without its DRC check) with setup
++0.281 / +0.357 ns and hold +0.034 / +0.085 ns (partition / top), `frozen` and `equiv` at the partition and `frozen` at
 the top; its new flops make one scan chain 70 flops longer than the other,
 and the partition's skew is 0.555 ns against 0.5 ns (`make floorplan-check`,
 `make tap-report`). Trial e16 shares the flops between the chains and
