@@ -253,10 +253,15 @@ Trials
        leaves (its enable had 1.26 ns of setup at the gate).
    * - e16
      - Patch with the new flops split 35 and 35 into the two chains and the
-       gate on ``clknet_2_2_1_clk_regs``, six levels above the leaves. Made
-       after the record's figures below; see the run table for how far it
-       went.
-     - 
+       gate on ``clknet_2_2_1_clk_regs``, six levels above the leaves. On the
+       patched layout ``clocks`` passed (port skew 0.176 ns at the slow
+       corner, clock slew 89 ps). The first round left +0.095 ns, the second
+       +0.582 ns at its margin of 0.6 ns (flow extraction); the second
+       unlocked three patch cells under resized start cells. Sign-off on the
+       result: ``slack`` (setup +0.287 ns, hold +0.033 ns), ``clocks``,
+       ``frozen``, ``equiv`` and ``electrical`` passed, and the floorplan
+       check passed (chains of 2,701 and 2,701 flops).
+     - Views, sign-off at both levels and the own checks.
 
 What stands
 -----------

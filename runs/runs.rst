@@ -417,6 +417,14 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 669,831
+   * - fhlt_port_pair e16 (new flops shared among the chains, gate six levels above the leaves)
+     - ECO rounds routed
+     - sign-off +0.287
+     - 0
+     - sign-off +0.033
+     - 0
+     - 0
+     - not read
 
 From the clock tree on, the figures come from a session of our own on the
 stage's database with both corners loaded, with placement or global-route
