@@ -22,8 +22,8 @@ beside the locked limits) gave SIGNOFF PASS at both levels and passed every
 own check. Release 1.2, the statistics-pair change made as an ECO on release
 1.1's routed partition, is not signed off: on the development build (trial
 e15) the partition passed every sign-off check and the top every check but
-DRC, while two own checks fail (scan chain balance, skew in a partition);
-its clean run and release runs are still to be made (release 1.2 record).
+DRC, while two own checks failed (scan chain balance, skew in a partition),
+which trial e16 addresses; its clean run and release runs are still to be made (release 1.2 record).
 The table gives release 1.1.
 
 ## Targets and results
@@ -110,14 +110,16 @@ timing).
 ## Open items
 
 Release 1.2 is not signed off. Trial e15 (the flow scripts of revision
-dbcca80) passes sign-off (the top without its DRC check) with setup
-+0.281 / +0.357 ns and hold +0.034 / +0.085 ns (partition / top), `frozen` and `equiv` at the partition and `frozen` at
-the top; its new flops make one scan chain 70 flops longer than the other,
-and the partition's skew is 0.555 ns against 0.5 ns (`make floorplan-check`,
-`make tap-report`). Trial e16 shares the flops between the chains and
-clocks the new gate earlier; the committed release 1.2 views are e15's until
-its views and sign-off are made. The clean run and the release runs have
-not been made (release 1.2 record, What stands).
+dbcca80) passed sign-off (the top without its DRC check) with setup
++0.281 / +0.357 ns and hold +0.034 / +0.085 ns (partition / top), `frozen`
+and `equiv` at the partition and `frozen` at the top, but failed two own
+checks: one scan chain 70 flops longer than the other, and a skew in the
+partition of 0.555 ns against 0.5 ns (`make floorplan-check`, `make
+tap-report`). Trial e16 (revision 9ab9d76's scripts) shares the new flops
+between the chains and clocks the new gate earlier; its partition passes
+slack, clocks, frozen, equiv and the floorplan check, and the committed
+release 1.2 views are its own. Its full sign-off and own checks, the clean
+run and the release runs are open (release 1.2 record, Trials).
 
 Nothing is waived in release 1.1, and these weaknesses fail no check. The
 release 1.1 record gives each in full.
@@ -144,4 +146,4 @@ release 1.1 record gives each in full.
 
 - Release 1.0, revision 12575fb, run clean-3: [runs/release_1_0.rst](runs/release_1_0.rst).
 - Release 1.1, revision 8b1df39, run clean-4: [runs/release_1_1.rst](runs/release_1_1.rst).
-- Release 1.2, the statistics-pair change as an ECO on release 1.1's routed partition, not yet signed off (development build, trial e15): [runs/release_1_2.rst](runs/release_1_2.rst).
+- Release 1.2, the statistics-pair change as an ECO on release 1.1's routed partition, not yet signed off (development build, trials e15 and e16): [runs/release_1_2.rst](runs/release_1_2.rst).
