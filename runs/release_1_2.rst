@@ -27,9 +27,10 @@ Status
 This record is of the development build (trials e1 to e16 below, on a copy
 of run clean-4's build). Release 1.2 is not signed off: the clean run
 (``make signoff`` in a fresh clone beside the locked limits) and the
-``--release`` runs have not been made, and the layout that passed sign-off
-at both levels (trial e15) fails two own checks, which trial e16 addresses.
-Figures below name their trial.
+``--release`` runs have not been made. On the development build, trial e16
+(the flow scripts of revision 9ab9d76) passes the partition's full sign-off
+and the top's sign-off without its DRC check, and the own checks that had
+ended. Figures below name their trial.
 
 How the patch is made
 ---------------------
@@ -262,14 +263,26 @@ Trials
        ``frozen``, ``equiv`` and ``electrical`` passed, and the floorplan
        check passed (chains of 2,701 and 2,701 flops).
      - Views, sign-off at both levels and the own checks.
+   * - e16, sign-off
+     - ``make pair-views`` wrote the views now committed in
+       ``views/release_1_2``. ``signoff run signoff/fhlt_port_pair.toml
+       --record``: SIGNOFF PASS, 31 checks passed (``drc`` 3 of 3, ``lvs``,
+       ``frozen``: 1,158 cells added, 143 removed, 17 resized, none moved,
+       2,669 nets rerouted). ``signoff run signoff/fhlt_core_pair.toml
+       --record`` with every check but ``drc``: 31 passed. Own checks: the
+       floorplan check, the tap report (skew in a partition 0.332 ns at the
+       slow corner), flat timing, the model table (144 rows, no miss),
+       four-state, scan shift, hold buffers, TopMetal2 spacing, H-tree
+       layers and the partition's stricter antenna deck passed; the top's
+       stricter antenna deck had not ended when this record was written.
+     - The clean run, then the release runs.
 
 What stands
 -----------
 
-Trial e15 is the first release 1.2 layout that passes sign-off at both
-levels on the development build: the partition's full run (SIGNOFF PASS, 31
-checks) and the top's run of every check but ``drc``. Its figures, against
-release 1.1 (run clean-4):
+Trial e16 is the release 1.2 layout: its views are the committed ones in
+``views/release_1_2``, and ``runs/signoff.csv`` holds its figures for the
+release 1.2 configurations. Its figures against release 1.1 (run clean-4):
 
 .. list-table::
    :header-rows: 1
@@ -277,37 +290,43 @@ release 1.1 (run clean-4):
 
    * - Figure
      - Release 1.1 (clean-4)
-     - Release 1.2 (trial e15)
+     - Release 1.2 (trial e16)
    * - Partition setup / hold, sign-off
      - +0.385 / +0.029 ns
-     - +0.281 / +0.034 ns
+     - +0.287 / +0.033 ns
    * - Top setup / hold, sign-off with the partition's views
      - +0.357 / +0.088 ns
      - +0.357 / +0.085 ns
-   * - Flat setup / hold, func, full parasitics (``make flat-timing``)
-     - +0.357 / +0.062 ns
-     - +0.310 / +0.049 ns
-   * - Partition skew, latest less earliest register, slow corner (``make tap-report``; 0.5 ns)
-     - 0.271 ns
-     - 0.555 ns (fails)
+   * - Flat setup / hold, full parasitics, func and shift (``make flat-timing``)
+     - +0.357 / +0.062 ns, +3.131 / +0.062 ns
+     - +0.287 / +0.050 ns, +3.131 / +0.050 ns
+   * - Skew in a partition, slow / fast corner (``make tap-report``; 0.5 ns)
+     - 0.271 / 0.146 ns
+     - 0.332 / 0.169 ns
    * - Partition port skew, latest against the mean, slow corner (``clocks``; 0.5 ns)
      - within
-     - 0.400 ns
-   * - Partition clock slew, typical corner
-     - within 150 ps
+     - 0.176 ns
+   * - Partition clock slew, typical corner (``clocks``; 150 ps)
+     - within
      - 89 ps
    * - ``frozen`` at the partition
      - not applicable
-     - pass: 1,156 cells added, 143 removed, 15 resized, 0 moved, 2,671 nets rerouted
+     - pass: 1,158 cells added, 143 removed, 17 resized, 0 moved, 2,669 nets rerouted
    * - ``equiv`` at the partition
      - not applicable
      - pass: 5,402 registers, 239 outputs, 624 macro inputs proved
    * - ``frozen`` at the top
      - not applicable
      - pass: netlist, placement, base layers, pins, pin order, outline and clock tree unchanged
+   * - Scan chains of the partition
+     - 2,666 and 2,666 flops
+     - 2,701 and 2,701 flops, every flop shifted through
    * - Partition cell area
      - 653,707 um2 (recorded)
-     - 669,831 um2
+     - 669,797 um2
+   * - Hand-off models against flat timing
+     - 144 rows, no miss
+     - 144 rows, no miss
    * - Mutants caught, partition / top
      - 29 of 30 / 30 of 30
      - 29 of 30 / 30 of 30
@@ -315,21 +334,27 @@ release 1.1 (run clean-4):
      - 100 / 99.3%, 98.6 / 97.8%
      - 100 / 99.3%, 98.6 / 97.8%
 
-The top's ``drc`` on trial e15's layout was started after the rest and is
-not part of these figures. Flat timing passed in both modes at both corners
-(func +0.310 / +0.049 ns, shift +3.131 / +0.049 ns), and the model table had
-144 rows and no miss.
+The top's ``drc`` was run on trial e15's top GDS (``--only drc``, 6,179 s):
+it passed, with the partition as a black box judged by the partition's own
+run. The top's own shapes are release 1.1's, and trial e16's top GDS differs
+from e15's only inside the partition, so the top's DRC of trial e16 is not
+run; the clean run makes it.
 
-Two own checks fail on trial e15: the new flops make one scan chain 70 flops
-longer than the other (the floorplan check allows one), and the partition's
-skew, latest less earliest register, is 0.555 ns against the
-specification's 0.5 ns. Trial e16 shares the new flops between the chains
-(35 and 35) and clocks the new gate two levels higher, six above the leaves.
-Its views, sign-off and own checks decide; the committed views in
-``views/release_1_2`` are trial e15's until then.
+Trial e15 before it passed the same sign-off and failed two own checks,
+which e16 mends: all 70 new flops were in one chain (2,736 against 2,666),
+and the skew in a partition was 0.555 ns, from the new gate's registers.
 
 What an integrator takes for release 1.2: the partition's new timing models
 (``views/release_1_2/fhlt_port/fhlt_port_*.lib``) and constraints, its
 netlist and GDS from ``make pair-views`` (``build/views_pair/fhlt_port``),
 and the top's new timing models; the partition's LEF and the top's LEF,
 netlist and constraints are release 1.1's byte for byte.
+
+Still to be made: ``make signoff RUN_NAME=clean-5`` in a fresh clone beside
+the locked limits with an empty ``build/`` (about four hours here: release
+1.1's partition, the patch and its two rounds, the views, and the top's
+DRC), then ``signoff run signoff/fhlt_port_pair.toml --release --out
+build/signoff/fhlt_port_pair_release`` and the same for
+``signoff/fhlt_core_pair.toml``. The recorded figures come from trial e16's
+development build, and the clean run repeats them within 2% or records them
+again with ``RECORD=--record``, with the reason.

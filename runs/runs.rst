@@ -7,7 +7,7 @@ figures of both levels' sign-off runs: the partition's from run clean-2,
 which runs clean-3 and clean-4 repeat within 2%, and the top's from trial
 d4's build (recorded once for release 1.1), which run clean-4 repeats. The
 release 1.2 configurations' figures (``fhlt_port_pair``, ``fhlt_core_pair``)
-come from trial e15's development build (the partition's full sign-off run,
+come from trial e16's development build (the partition's full sign-off run,
 and the top's run without its DRC check), recorded with ``--record``. Timing is at the slow
 corner (setup) and the fast corner (hold), from the flow's own reports at the
 stage named. Hold before the clock tree is taken with ideal clocks and is not
@@ -417,14 +417,14 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 669,831
-   * - fhlt_port_pair e16 (new flops shared among the chains, gate six levels above the leaves)
-     - ECO rounds routed
+   * - fhlt_port_pair e16 (new flops shared among the chains, gate six levels above the leaves; views and full sign-off)
+     - views, sign-off
      - sign-off +0.287
      - 0
      - sign-off +0.033
      - 0
      - 0
-     - not read
+     - 669,797
 
 From the clock tree on, the figures come from a session of our own on the
 stage's database with both corners loaded, with placement or global-route

@@ -25,10 +25,10 @@ fhlt_core_pair,core_area_um2,6.79311e+06
 fhlt_core_pair,die_area_um2,6.84018e+06
 fhlt_core_pair,excepted_endpoints,2952
 fhlt_core_pair,exceptions,7
-fhlt_core_pair,hold_slack_ns,0.084709
+fhlt_core_pair,hold_slack_ns,0.084538
 fhlt_core_pair,max_delays_ns,16
 fhlt_core_pair,period_ns,8.138
-fhlt_core_pair,power_mw,181.527
+fhlt_core_pair,power_mw,181.537
 fhlt_core_pair,setup_slack_ns,0.357251
 fhlt_core_pair,synth_cells,6958
 fhlt_core_pair,timed_endpoints,13389
@@ -53,15 +53,15 @@ fhlt_port_pair,bench_passthrough_cycles,2
 fhlt_port_pair,bench_signatures_per_frame,15
 fhlt_port_pair,bench_tx_latency_cycles,5
 fhlt_port_pair,bench_updates_lost,0
-fhlt_port_pair,cell_area_um2,669831
+fhlt_port_pair,cell_area_um2,669797
 fhlt_port_pair,core_area_um2,1.41161e+06
 fhlt_port_pair,die_area_um2,1.43217e+06
 fhlt_port_pair,excepted_endpoints,0
 fhlt_port_pair,exceptions,2
-fhlt_port_pair,hold_slack_ns,0.034
+fhlt_port_pair,hold_slack_ns,0.033437
 fhlt_port_pair,period_ns,8.138
-fhlt_port_pair,power_mw,40.6889
-fhlt_port_pair,setup_slack_ns,0.281372
+fhlt_port_pair,power_mw,40.6914
+fhlt_port_pair,setup_slack_ns,0.28704
 fhlt_port_pair,synth_cells,24657
 fhlt_port_pair,timed_endpoints,33144
-fhlt_port_pair,wire_length_um,2.00976e+06
+fhlt_port_pair,wire_length_um,2.00891e+06

@@ -21,9 +21,8 @@ Release 1.1 is signed off. Run clean-4 (`make signoff` in a fresh clone
 beside the locked limits) gave SIGNOFF PASS at both levels and passed every
 own check. Release 1.2, the statistics-pair change made as an ECO on release
 1.1's routed partition, is not signed off: on the development build (trial
-e15) the partition passed every sign-off check and the top every check but
-DRC, while two own checks failed (scan chain balance, skew in a partition),
-which trial e16 addresses; its clean run and release runs are still to be made (release 1.2 record).
+e16) the partition passes every sign-off check and the top every check but
+DRC; its clean run and release runs are still to be made (release 1.2 record).
 The table gives release 1.1.
 
 ## Targets and results
@@ -109,17 +108,14 @@ timing).
 
 ## Open items
 
-Release 1.2 is not signed off. Trial e15 (the flow scripts of revision
-dbcca80) passed sign-off (the top without its DRC check) with setup
-+0.281 / +0.357 ns and hold +0.034 / +0.085 ns (partition / top), `frozen`
-and `equiv` at the partition and `frozen` at the top, but failed two own
-checks: one scan chain 70 flops longer than the other, and a skew in the
-partition of 0.555 ns against 0.5 ns (`make floorplan-check`, `make
-tap-report`). Trial e16 (revision 9ab9d76's scripts) shares the new flops
-between the chains and clocks the new gate earlier; its partition passes
-slack, clocks, frozen, equiv and the floorplan check, and the committed
-release 1.2 views are its own. Its full sign-off and own checks, the clean
-run and the release runs are open (release 1.2 record, Trials).
+Release 1.2 is not signed off. On the development build, trial e16 (the
+flow scripts of revision 9ab9d76) passes the partition's full sign-off
+(setup +0.287 ns, hold +0.033 ns, `frozen` and `equiv`) and the top's
+sign-off without its DRC check (+0.357 / +0.085 ns, `frozen` on release
+1.1's top), flat timing (+0.287 / +0.050 ns) and the own checks that had
+ended; the committed release 1.2 views and recorded figures are its own.
+The clean run, the top's DRC on the release 1.2 GDS and the release runs
+are open (release 1.2 record, What stands).
 
 Nothing is waived in release 1.1, and these weaknesses fail no check. The
 release 1.1 record gives each in full.
@@ -146,4 +142,4 @@ release 1.1 record gives each in full.
 
 - Release 1.0, revision 12575fb, run clean-3: [runs/release_1_0.rst](runs/release_1_0.rst).
 - Release 1.1, revision 8b1df39, run clean-4: [runs/release_1_1.rst](runs/release_1_1.rst).
-- Release 1.2, the statistics-pair change as an ECO on release 1.1's routed partition, not yet signed off (development build, trials e15 and e16): [runs/release_1_2.rst](runs/release_1_2.rst).
+- Release 1.2, the statistics-pair change as an ECO on release 1.1's routed partition, not yet signed off (development build, trial e16): [runs/release_1_2.rst](runs/release_1_2.rst).
