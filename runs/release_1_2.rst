@@ -344,6 +344,16 @@ Trial e15 before it passed the same sign-off and failed two own checks,
 which e16 mends: all 70 new flops were in one chain (2,736 against 2,666),
 and the skew in a partition was 0.555 ns, from the new gate's registers.
 
+.. image:: fhlt_port_pair_routed.png
+   :alt: Trial e16's partition: release 1.1's cells grey, the cells that the patch and its rounds added red
+
+Trial e16's partition, release 1.1's cells in grey and the added ones in
+red (1,171, among them the rounds' repair buffers and diodes), drawn by
+``flow/scripts/picture_boxes.tcl`` with ``PICTURE_FROZEN`` set to the start's
+cell list (``build/fhlt_port/pair/frozen_cells.txt``) and
+``flow/scripts/layout_picture.py`` at 800 x 680 pixels. The new logic sits
+where the statistics are, above the two histogram SRAMs.
+
 What an integrator takes for release 1.2: the partition's new timing models
 (``views/release_1_2/fhlt_port/fhlt_port_*.lib``) and constraints, its
 netlist and GDS from ``make pair-views`` (``build/views_pair/fhlt_port``),

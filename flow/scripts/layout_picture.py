@@ -38,6 +38,10 @@ for kind, number in sorted(numbers.items(), key=lambda item: item[1]):
         props.frame_color = 0x000000
         props.fill_color = 0xd8d8d8
         props.dither_pattern = 0
+    elif kind in ("cell:start", "cell:new"):
+        # an ECO's picture: the start's cells grey, the new ones red
+        props.frame_color = props.fill_color = 0xc8c8c8 if kind == "cell:start" else 0xd62728
+        props.dither_pattern = 0
     elif kind == "pin":
         props.frame_color = props.fill_color = 0xff0000
         props.dither_pattern = 0

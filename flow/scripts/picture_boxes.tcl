@@ -11,6 +11,14 @@ proc corner_line {out kind x0 y0 x1 y1} {
 }
 box_line $out die [$block getDieArea]
 box_line $out core [$block getCoreArea]
+# With PICTURE_FROZEN (a file of cell names, one a line: the start of an
+# ECO), cells are drawn as two kinds only: those of the start and the new ones
+set frozen {}
+if {[info exists ::env(PICTURE_FROZEN)] && $::env(PICTURE_FROZEN) ne ""} {
+  set stream [open $::env(PICTURE_FROZEN)]
+  foreach name [split [string trim [read $stream]] "\n"] { dict set frozen $name 1 }
+  close $stream
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -18,6 +26,10 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master isFiller]} continue
+  if {[dict size $frozen]} {
+    box_line $out [expr {[dict exists $frozen [$inst getName]] ? "cell:start" : "cell:new"}] [$inst getBBox]
+    continue
+  }
   # An escaped slash is part of a name (clock tree cells), not a level
   set path [split [string map {\\/ \x01} [$inst getName]] /]
   set module [expr {[llength $path] > 1 ? [join [lrange $path 0 [expr {min(1, [llength $path] - 2)}]] /] : "top"}]
