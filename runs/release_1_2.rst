@@ -28,9 +28,8 @@ This record is of the development build (trials e1 to e16 below, on a copy
 of run clean-4's build). Release 1.2 is not signed off: the clean run
 (``make signoff`` in a fresh clone beside the locked limits) and the
 ``--release`` runs have not been made. On the development build, trial e16
-(the flow scripts of revision 9ab9d76) passes the partition's full sign-off
-and the top's sign-off without its DRC check, and the own checks that had
-ended. Figures below name their trial.
+(the flow scripts of revision 9ab9d76) passes the partition's full sign-off,
+the top's sign-off without its DRC check, and every own check. Figures below name their trial.
 
 How the patch is made
 ---------------------
@@ -273,8 +272,8 @@ Trials
        floorplan check, the tap report (skew in a partition 0.332 ns at the
        slow corner), flat timing, the model table (144 rows, no miss),
        four-state, scan shift, hold buffers, TopMetal2 spacing, H-tree
-       layers and the partition's stricter antenna deck passed; the top's
-       stricter antenna deck had not ended when this record was written.
+       layers and the stricter antenna deck at both levels (0 markers)
+       passed: ``make -k -j3 own-checks`` exited 0.
      - The clean run, then the release runs.
 
 What stands
