@@ -359,6 +359,14 @@ netlist and GDS from ``make pair-views`` (``build/views_pair/fhlt_port``),
 and the top's new timing models; the partition's LEF and the top's LEF,
 netlist and constraints are release 1.1's byte for byte.
 
+Weaknesses of release 1.2 that fail no check: the partition's setup margin
+falls from +0.385 to +0.287 ns and flat hold from +0.062 to +0.050 ns; the
+new registers get their clock up to 0.176 ns after the partition's mean at
+the slow corner, from a gate placed by the patch rather than by the tree
+builder; and the ECO rounds' own timing read about 0.42 ns more setup than
+sign-off did (trials e11 and e14), which the second round's margin of 0.6 ns
+covers without a model of its cause.
+
 Still to be made: ``make signoff RUN_NAME=clean-5`` in a fresh clone beside
 the locked limits with an empty ``build/`` (about four hours here: release
 1.1's partition, the patch and its two rounds, the views, and the top's
