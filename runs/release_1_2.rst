@@ -29,7 +29,8 @@ of run clean-4's build). Release 1.2 is not signed off: the clean run
 (``make signoff`` in a fresh clone beside the locked limits) and the
 ``--release`` runs have not been made. On the development build, trial e16
 (the flow scripts of revision 9ab9d76) passes the partition's full sign-off,
-the top's sign-off without its DRC check, and every own check. Figures below name their trial.
+the top's sign-off without its DRC check, every own check, and both
+``--release`` runs (SIGNOFF PASS at both levels, the top's DRC among them). Figures below name their trial.
 
 How the patch is made
 ---------------------
@@ -274,7 +275,19 @@ Trials
        four-state, scan shift, hold buffers, TopMetal2 spacing, H-tree
        layers and the stricter antenna deck at both levels (0 markers)
        passed: ``make -k -j3 own-checks`` exited 0.
-     - The clean run, then the release runs.
+     - The release runs on this build, then the clean run.
+   * - e16, release runs
+     - On the same development build, ``signoff run
+       signoff/fhlt_port_pair.toml --release --out
+       build/signoff/fhlt_port_pair_release_dev`` and the same for
+       ``signoff/fhlt_core_pair.toml`` (``..._release_dev``): SIGNOFF PASS at
+       both levels, 32 and 33 checks passed (``frozen``, ``equiv`` at the
+       partition, ``rebuilt``, ``record`` within 2%, ``lock``, ``levels`` at
+       the top, ``drc`` in 637 and 744 s). At a release of over 10,000 cells
+       sign-off leaves the kit's extra DRC rules out (its note), and density
+       is not checked. These runs read a development build, not the clean
+       run that a release needs.
+     - The clean run, then these release runs on its build.
 
 What stands
 -----------
@@ -333,11 +346,11 @@ release 1.2 configurations. Its figures against release 1.1 (run clean-4):
      - 100 / 99.3%, 98.6 / 97.8%
      - 100 / 99.3%, 98.6 / 97.8%
 
-The top's ``drc`` was run on trial e15's top GDS (``--only drc``, 6,179 s):
-it passed, with the partition as a black box judged by the partition's own
-run. The top's own shapes are release 1.1's, and trial e16's top GDS differs
-from e15's only inside the partition, so the top's DRC of trial e16 is not
-run; the clean run makes it.
+The top's full ``drc`` (the kit's extra rules included) was run on trial
+e15's top GDS (``--only drc``, 6,179 s) and passed, with the partition as a
+black box judged by the partition's own run; trial e16's top GDS differs
+from e15's only inside the partition. On trial e16's top GDS the release
+run's ``drc``, which leaves the extra rules out at this size, passed.
 
 Trial e15 before it passed the same sign-off and failed two own checks,
 which e16 mends: all 70 new flops were in one chain (2,736 against 2,666),
@@ -372,6 +385,7 @@ the locked limits with an empty ``build/`` (about four hours here: release
 1.1's partition, the patch and its two rounds, the views, and the top's
 DRC), then ``signoff run signoff/fhlt_port_pair.toml --release --out
 build/signoff/fhlt_port_pair_release`` and the same for
-``signoff/fhlt_core_pair.toml``. The recorded figures come from trial e16's
+``signoff/fhlt_core_pair.toml`` on that build; the release runs above read
+the development build. The recorded figures come from trial e16's
 development build, and the clean run repeats them within 2% or records them
 again with ``RECORD=--record``, with the reason.

@@ -417,7 +417,7 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 669,831
-   * - fhlt_port_pair e16 (new flops shared among the chains, gate six levels above the leaves; views and full sign-off)
+   * - fhlt_port_pair e16 (new flops shared among the chains, gate six levels above the leaves; views, full sign-off, --release at both levels)
      - views, sign-off
      - sign-off +0.287
      - 0

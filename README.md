@@ -112,9 +112,10 @@ Release 1.2 is not signed off. On the development build, trial e16 (the
 flow scripts of revision 9ab9d76) passes the partition's full sign-off
 (setup +0.287 ns, hold +0.033 ns, `frozen` and `equiv`) and the top's
 sign-off without its DRC check (+0.357 / +0.085 ns, `frozen` on release
-1.1's top), flat timing (+0.287 / +0.050 ns) and every own check; the committed release 1.2 views and recorded figures are its own.
-The clean run, the top's DRC on the release 1.2 GDS and the release runs
-are open (release 1.2 record, What stands).
+1.1's top), flat timing (+0.287 / +0.050 ns), every own check and both
+`--release` runs (SIGNOFF PASS at both levels); the committed release 1.2 views and recorded figures are its own.
+A release needs them on a clean run, which has not been made (release 1.2
+record, What stands).
 
 Nothing is waived in release 1.1, and these weaknesses fail no check. The
 release 1.1 record gives each in full.
