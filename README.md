@@ -113,9 +113,10 @@ flow scripts of revision 9ab9d76) passes the partition's full sign-off
 (setup +0.287 ns, hold +0.033 ns, `frozen` and `equiv`) and the top's
 sign-off without its DRC check (+0.357 / +0.085 ns, `frozen` on release
 1.1's top), flat timing (+0.287 / +0.050 ns), every own check and both
-`--release` runs (SIGNOFF PASS at both levels); the committed release 1.2 views and recorded figures are its own.
-A release needs them on a clean run, which has not been made (release 1.2
-record, What stands).
+`--release` runs (SIGNOFF PASS at both levels); the committed release 1.2
+views and recorded figures are its own. A release needs these runs on a
+clean run's build, which has not been made (release 1.2 record, What
+stands).
 
 Nothing is waived in release 1.1, and these weaknesses fail no check. The
 release 1.1 record gives each in full.
