@@ -261,8 +261,10 @@ bits are ignored.
 
 A write with ``WSTRB`` other than 0xF completes with SLVERR and has no effect.
 An access to an address that the map below does not name completes with
-SLVERR, with read data 0. A write to a read-only register is ignored and
-answered OKAY. A read of a write-only register returns 0.
+SLVERR. Every read that completes with SLVERR returns 0. A write to a
+read-only register is ignored and answered OKAY. A read of a write-only
+register returns 0. Every write other than TOD_CTRL that completes OKAY has
+taken effect when its response is given.
 
 Address map
 ~~~~~~~~~~~
@@ -417,17 +419,21 @@ Top registers
 
 The staged increment takes effect in the cycle after the TOD_CTRL write with
 RATE set. A TOD_CTRL write with STEP set applies the staged offset in the
-cycle after the write, or, while the guard runs, in the first cycle after the
-guard ends. Until then STEP_PENDING is 1. While STEP_PENDING is 1, a write
-to TOD_STEP_LO or TOD_STEP_HI and a TOD_CTRL write with STEP set complete with
-SLVERR and no effect, the RATE bit of that write included, so the pending step
-keeps the offset that it had. Otherwise a write with both bits set applies the
-rate at once and the step as above. The guard is loaded from TOD_GUARD at each
-step, so a change of TOD_GUARD takes effect from the next step, and 0 means no
-guard.
+cycle after the write, or holds it while the guard runs. A step shows in A
+and in the epoch in one cycle. Until then STEP_PENDING is 1. GUARD is 1 for
+the TOD_GUARD cycles from the cycle in which the step shows, and a held step
+shows in A TOD_GUARD + 1 cycles after the step before it. While STEP_PENDING
+is 1, a write to TOD_STEP_LO or TOD_STEP_HI and a TOD_CTRL write with STEP set
+complete with SLVERR and no effect, the RATE bit of that write included, so
+the pending step keeps the offset that it had. Otherwise a write with both
+bits set applies the rate at once and the step as above. The guard is loaded
+from TOD_GUARD at each step, so a change of TOD_GUARD takes effect from the
+next step, and 0 means no guard.
 
 ``irq`` is registered in the aclk domain. It falls at the first aclk edge
 that sees the core block flag and stays 0 while the core domain is in reset.
+An AXI reset clears ``irq`` with the slave's flip-flops, and ``irq`` follows
+the enabled status bits again from the first aclk edge after their release.
 A status event wins over a clearing write of its bit in the same cycle.
 
 Port registers
@@ -458,7 +464,7 @@ Offsets are within the port's window.
      - PORT_STATUS
      - RO
      - 0
-     - bit 0 HIST_READY; bit 1 TX locked; bit 2 RX locked
+     - bit 0 HIST_READY; bit 1 TX locked; bit 2 RX locked (each 1 from the 2nd cycle after the first ``sof`` with ``valid`` on ``txi`` or ``rxi``)
    * - 0x00C
      - TX_TAG
      - RW
@@ -483,7 +489,7 @@ Offsets are within the port's window.
      - IRQ_ENABLE
      - RW
      - 0
-     - same bits; ``irq_port`` is the OR of enabled status bits
+     - same bits; ``irq_port`` is the registered OR of enabled status bits and follows them one cycle later
    * - 0x020
      - CRC_ERRORS
      - RO
@@ -670,6 +676,8 @@ Requests that meet
      - Ordered by entry into the bank pipeline. The value includes every update that entered before it and none after; with HIST_RC the cleared value plus the later value equals the updates sent. The exact split during traffic is free.
    * - histogram write against updates
      - The write sets the value; updates that entered after it count on from it.
+   * - HIST_BASE write against updates
+     - Every signature that completes after the write's response is binned with the new shift. One in the RX pipeline at the write may use either value.
    * - statistics read against an update
      - The value before or after the update; the order is free. LO and the latched HI belong to one cycle. With STATS_PAIR set, a COUNT read and the SUM reads of its stream and kind that follow it belong to one cycle too.
    * - SUM read after a COUNT read of another stream or of the other kind, STATS_PAIR set
@@ -693,7 +701,7 @@ Requests that meet
    * - step or rate write against stamps in flight
      - Applied at one counter cycle; every stamp and arrival time uses the time of its own pin cycle, so both stay exact. Signatures that cross a step are excluded by epoch.
    * - step during the guard
-     - Held as STEP_PENDING and applied when the guard ends; a second step then is refused.
+     - Held as STEP_PENDING, and shown in A TOD_GUARD + 1 cycles after the step before it. A second step is refused while it is held.
    * - read and write on the AXI bus at once
      - The kind not served last goes first.
    * - core reset during a transfer between aclk and clk
@@ -701,5 +709,5 @@ Requests that meet
    * - AXI reset during a transfer
      - The clk side completes a captured request whole and drops the response; an uncaptured one never reaches the core. Every READY and VALID output of the slave is 0 from the cycle in which ``s_axi_aresetn`` falls until the slave's flip-flops are released.
    * - access in the first cycle after a reset ends
-     - Core reset: the slave forwards from the first aclk edge that sees the block flag clear; histogram accesses fail until HIST_READY. AXI reset: the slave accepts from the first aclk edge after the release at which the clk side is idle.
+     - Core reset: the slave forwards from the first aclk edge that sees the block flag clear; histogram accesses fail until HIST_READY. AXI reset: the slave accepts from the first aclk edge after the AXI block flag clears at which the clk side is idle.
 
