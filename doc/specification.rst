@@ -78,8 +78,9 @@ Frame tracker
 Each direction has its own word counter. ``sof`` with ``valid`` sets it to 0.
 Each further valid word advances it, and after 31 it wraps to 0, so a frame is
 assumed every 32 valid words until the next ``sof``. Words with ``valid`` low
-do not count and pass unchanged. A direction is locked from its first ``sof``
-after reset. Nothing is inserted or extracted before then.
+do not count and pass unchanged. A ``sof`` on a word with ``valid`` low is
+ignored. A direction is locked from its first ``sof`` after reset. Nothing is
+inserted or extracted before then.
 
 Signature
 ~~~~~~~~~
@@ -224,7 +225,9 @@ sum; and the sequence and exclusion counters. Counts and counters saturate.
 Sums wrap. ``STATS_CLEAR`` returns the chosen streams to their reset state,
 sequence state and previous latency included. An update in the same cycle as
 the clear is applied after it, so none is lost. Histogram bins are not
-touched by ``STATS_CLEAR``.
+touched by ``STATS_CLEAR``. A signature's updates are in the statistics, the
+counters and the bins at most 7 cycles after the ``rxi`` word that holds its
+byte 15 (a bin update has entered the bank pipeline by then).
 
 Release 1.2 adds paired statistics reads as an ECO. Software takes a stream's
 mean latency as ``LAT_SUM`` / ``LAT_COUNT``, and because the two are read in
@@ -325,10 +328,10 @@ arrival times are exact across steps and rate changes:
 
 
 A ``pps_in`` that is already high when the core reset ends counts as a
-rising edge, so that first capture is not the time of a 1PPS edge. Software
-discards the first capture after a core reset unless ``pps_in`` was low at the
-release. A pulse counts once if it is high for at least 3 clk cycles and low
-for at least 3 before the next.
+rising edge, and its captured time is free, because that first capture is not
+the time of a 1PPS edge. Software discards the first capture after a core
+reset unless ``pps_in`` was low at the release. A pulse counts once if it is
+high for at least 3 clk cycles and low for at least 3 before the next.
 
 The lead of four cycles is what the TX path needs to stamp a word from a
 registered copy of the bus before it reaches the pins. The RX path keeps a
@@ -349,13 +352,14 @@ channel. The exact cycle depends on the bridge and is not part of this
 specification, so a testbench finds it from the stamps that follow.
 
 After a step the next step waits for the guard time ``TOD_GUARD`` (cycles,
-reset value 131,072, that is 1.07 ms). A step requested within the guard is
-held, ``STEP_PENDING`` is shown, and it is applied at the first cycle after
-the guard. The guard must be longer than the longest link delay, so a
-signature can see at most one step in flight and the 2-bit epoch can never
-come round to the same value. For example, four steps of +1 us within 100 us
-of flight would otherwise bring the epoch back to 0 and let a false 104 us
-latency into the statistics.
+reset value 131,072, that is 1.07 ms). ``GUARD`` is 1 for the ``TOD_GUARD``
+cycles from the cycle in which the step shows in *A* and in the epoch. A step
+requested within the guard is held with ``STEP_PENDING`` shown, and it shows
+in *A* ``TOD_GUARD`` + 1 cycles after the step before it. The guard must be
+longer than the longest link delay, so a signature can see at most one step
+in flight and the 2-bit epoch can never come round to the same value. For
+example, four steps of +1 us within 100 us of flight would otherwise bring the
+epoch back to 0 and let a false 104 us latency into the statistics.
 
 Resets
 ------
@@ -387,7 +391,10 @@ Core reset alone
    not valid and RX input is ignored.
 4. ``rst_n`` rises. Two cycles later the core reset is released, and the
    flag one cycle after it. From the first aclk edge that sees the flag clear,
-   the slave forwards again. The histogram clear runs for 512 cycles.
+   the slave forwards again. With *r* as in Time base, the partitions take the
+   ``txi``, ``rxi`` and ``cap_in`` words from cycle *r* + 4 on and drop every
+   earlier word. The histogram clear runs for the 512 cycles from *r* + 4,
+   and ``HIST_READY`` is 1 from cycle *r* + 516.
 
 A write that the core captured before the flag takes effect and is then
 cleared by the reset. Its response is OKAY only if the slave took it at an
@@ -408,8 +415,10 @@ captured is carried out whole, and its response is dropped. Two aclk cycles
 after the flag the slave's flip-flops are cleared. Every ``READY`` and
 ``VALID`` output of the slave is 0 while ``s_axi_aresetn`` is low and while
 the flag is set. The pin itself gates these outputs, so they fall in the same
-cycle as the pin, as the AXI protocol requires of a slave in reset. After the
-release the slave starts a new transfer only once the clk side is idle.
+cycle as the pin, as the AXI protocol requires of a slave in reset. After
+``s_axi_aresetn`` rises, the slave's flip-flops are released at the third
+aclk edge that samples it high, and the flag clears at the next edge. After
+the release the slave starts a new transfer only once the clk side is idle.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
