@@ -5,7 +5,7 @@ The top-level testbench ``fhlt_tb`` drives ``fhlt_core`` through its pins only
 and compares everything that comes out with a reference model,
 ``fhlt_model_pkg``. The model is written from the specification and the
 interface specification alone, so a disagreement points either at the design
-or at a reading of the documents. The bench has twelve runs, selected with
+or at a reading of the documents. The bench has thirteen runs, selected with
 ``+test=NAME``. Each run takes some tens of thousands to a few hundred
 thousand clk cycles and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
@@ -224,6 +224,23 @@ about the other three.
        from crafted signatures, SUM_LO returns the live sum and loads the
        upper-half latch, and COUNT reads made with STATS_PAIR clear leave
        nothing that a SUM read after setting STATS_PAIR returns.
+     -
+   * - step_hold
+     - The traffic of ``time``, with a step and a guard of 151 or 152
+       cycles, and a second step written inside the guard and held. One
+       access then lands in a chosen clk cycle from 4 before to 5 after the
+       first cycle past the guard: a TOD_STATUS read, a TOD_STEP_LO or
+       TOD_STEP_HI write, or a TOD_CTRL write with STEP set, 40 repetitions
+       in all. A read must show the epoch, STEP_PENDING and GUARD of its
+       cycle, and a write must complete with SLVERR and no effect while
+       STEP_PENDING is 1 and with OKAY and effect after. An access reaches
+       the top registers 4 clk cycles after its AXI handshake, measured
+       once from the value of a TOD_NS_LO read, and since accesses start on
+       aclk edges the two guard lengths reach both clk cycles of an aclk
+       period. The same accesses follow an unheld step as early as the
+       bridge allows, which is 13 cycles after the step shows, so the
+       cycles between an unheld STEP write and its step are not reached by
+       any access at the pins.
      -
 
 DR-04, DR-07, DR-08 and DR-12 concern timing and the floorplan and are not
