@@ -2,8 +2,8 @@
 #
 #   make test       the landing checks (CI)
 #   make views      the hand-off views of both levels in build/views
-#   make signoff    release 1.1 rebuilt from a clean checkout, the statistics-pair
-#                   ECO on it, the views of release 1.2, then sign-off
+#   make signoff    release 1.1 rebuilt from a clean checkout, the ECOs of releases
+#                   1.2 and 1.3 on it, the views of release 1.3, then sign-off
 
 SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
@@ -26,13 +26,20 @@ CORE_PARTITION_HOLD_UNCERTAINTY ?=
 # models left 0.014 ns on a path inside the register fabric (trial d2)
 CORE_ECO_SETUP_MARGIN ?= 0.2
 # Release 1.2: the statistics-pair change as an ECO on release 1.1's routed
-# partition, with the top's layout as released. These are what the own checks
-# and the hand-off read.
-PORT_FINAL = build/fhlt_port/results/ihp-sg13g2/fhlt_port/pair
-CORE_FINAL = build/fhlt_core/results/ihp-sg13g2/fhlt_core/pair
-PORT_FINAL_SPEF = build/signoff/fhlt_port_pair_eco/parasitics
-CORE_FINAL_SPEF = build/signoff/fhlt_core_pair_eco/parasitics
-FINAL_VIEWS = build/views_pair
+# partition, with the top's layout as released
+PAIR_PORT = build/fhlt_port/results/ihp-sg13g2/fhlt_port/pair
+PAIR_CORE = build/fhlt_core/results/ihp-sg13g2/fhlt_core/pair
+PAIR_PORT_SPEF = build/signoff/fhlt_port_pair_eco/parasitics
+PAIR_CORE_SPEF = build/signoff/fhlt_core_pair_eco/parasitics
+PAIR_VIEWS = build/views_pair
+# Release 1.3: ECOs on release 1.2's routed levels, the time-of-day status
+# repair on the top and the SRAM clock on the registers' latency in the
+# partition. These are what the own checks and the hand-off read.
+PORT_FINAL = build/fhlt_port/results/ihp-sg13g2/fhlt_port/repair
+CORE_FINAL = build/fhlt_core/results/ihp-sg13g2/fhlt_core/repair
+PORT_FINAL_SPEF = build/signoff/fhlt_port_repair_eco/parasitics
+CORE_FINAL_SPEF = build/signoff/fhlt_core_repair_eco/parasitics
+FINAL_VIEWS = build/views_repair
 export FLAT_NETLIST_fhlt_port = $(CURDIR)/$(PORT_FINAL)/6_final.v
 export FLAT_NETLIST_fhlt_core = $(CURDIR)/$(CORE_FINAL)/6_final.v
 export FLAT_PARASITICS_fhlt_port = $(CURDIR)/$(PORT_FINAL_SPEF)
@@ -53,17 +60,17 @@ RUN_NAME ?= local
 test: ci-bench ci-coverage ci-flow ci-floorplan ci-early
 	@echo "landing checks: 5 passed, 0 failed"
 
-bench: pair-source
-	signoff run signoff/fhlt_core_pair.toml --only lock,design,bench --out build/signoff/bench_core
+bench: repair-source
+	signoff run signoff/fhlt_core_repair.toml --only lock,design,bench --out build/signoff/bench_core
 
-# The bench, mutants and coverage of release 1.2, on the patched copy of the RTL
-ci-bench: pair-source
-	signoff run signoff/fhlt_core_pair.toml --only lock,design,bench,mutants --out build/signoff/ci_core_bench
-	signoff run signoff/fhlt_port_pair.toml --only lock,design,bench,mutants --out build/signoff/ci_port_bench
+# The bench, mutants and coverage of release 1.3, on the patched copy of the RTL
+ci-bench: repair-source
+	signoff run signoff/fhlt_core_repair.toml --only lock,design,bench,mutants --out build/signoff/ci_core_bench
+	signoff run signoff/fhlt_port_repair.toml --only lock,design,bench,mutants --out build/signoff/ci_port_bench
 
-ci-coverage coverage: pair-source
-	signoff run signoff/fhlt_core_pair.toml --only coverage --out build/signoff/coverage_core
-	signoff run signoff/fhlt_port_pair.toml --only coverage --out build/signoff/coverage_port
+ci-coverage coverage: repair-source
+	signoff run signoff/fhlt_core_repair.toml --only coverage --out build/signoff/coverage_core
+	signoff run signoff/fhlt_port_repair.toml --only coverage --out build/signoff/coverage_port
 
 # Partition through detailed placement, and the top's synthesis
 ci-flow:
@@ -79,7 +86,7 @@ ci-early:
 	signoff run signoff/fhlt_core.toml --early $(CORE_BASE)/1_2_yosys.v --out build/signoff/ci_core_early
 
 four-state:
-	scripts/four_state.sh $(PORT_FINAL)/1_2_yosys.v $(CORE_BASE)/1_2_yosys.v
+	scripts/four_state.sh $(PAIR_PORT)/1_2_yosys.v $(CORE_FINAL)/1_2_yosys.v
 
 # Full build, partition first: its views and GDS feed the top
 port-place:
@@ -237,16 +244,16 @@ $(PAIR_SRC)/done: eco/stats_pair.patch $(wildcard rtl/*.sv model/*.sv tb/*.sv)
 	touch $@
 
 # The new RTL through the partition's own synthesis, as sign-off's files.synth
-pair-synth: $(PORT_FINAL)/1_2_yosys.v
+pair-synth: $(PAIR_PORT)/1_2_yosys.v
 
-$(PORT_FINAL)/1_2_yosys.v: $(PAIR_SRC)/done
+$(PAIR_PORT)/1_2_yosys.v: $(PAIR_SRC)/done
 	$(MAKE) -C flow/fhlt_port synth FLOW_VARIANT=pair NUM_CORES=$(PORT_THREADS) VERILOG_FILES="$(PAIR_RTL)"
 
 # The edits between the routed start and the new netlist
 pair-patch: $(PAIR)/edits.tcl
 
-$(PAIR)/edits.tcl: $(PORT_FINAL)/1_2_yosys.v build/fhlt_port/eco/done scripts/eco_patch.py scripts/flat_netlist.tcl
-	FLAT_IN=$(PORT_FINAL)/1_2_yosys.v FLAT_TOP=fhlt_port FLAT_OUT=$(PAIR)/new_flat.v \
+$(PAIR)/edits.tcl: $(PAIR_PORT)/1_2_yosys.v build/fhlt_port/eco/done scripts/eco_patch.py scripts/flat_netlist.tcl
+	FLAT_IN=$(PAIR_PORT)/1_2_yosys.v FLAT_TOP=fhlt_port FLAT_OUT=$(PAIR)/new_flat.v \
 	  openroad -no_init -exit scripts/flat_netlist.tcl > $(PAIR)/flat_netlist.log
 	python3 scripts/eco_patch.py --liberty $(KIT_TYP_LIB) $(SRAM_TYP_LIB) --routed $(PORT_RESULTS)/6_final.v \
 	  --new $(PAIR)/new_flat.v --prefix eco_pair --tcl $@.tmp --report $(PAIR)/patch_report.txt \
@@ -289,31 +296,31 @@ build/fhlt_port/pair/done: $(PAIR)/edits.tcl flow/scripts/patch.tcl flow/scripts
 pair-core: build/fhlt_core/pair/done
 
 build/fhlt_core/pair/done: release-1-1 pair-port-views
-	mkdir -p $(CORE_FINAL) build/fhlt_core/pair build/fhlt_core/logs/ihp-sg13g2/fhlt_core/pair \
+	mkdir -p $(PAIR_CORE) build/fhlt_core/pair build/fhlt_core/logs/ihp-sg13g2/fhlt_core/pair \
 	  build/fhlt_core/reports/ihp-sg13g2/fhlt_core/pair
 	cp $(CORE_RESULTS)/6_final.odb $(CORE_RESULTS)/6_final.def $(CORE_RESULTS)/6_final.v \
-	  $(CORE_RESULTS)/6_final.sdc $(CORE_RESULTS)/6_final.spef $(CORE_FINAL)/
+	  $(CORE_RESULTS)/6_final.sdc $(CORE_RESULTS)/6_final.spef $(PAIR_CORE)/
 	$(MAKE) -C flow/fhlt_core orfs-do-gds FLOW_VARIANT=pair FHLT_PORT_VARIANT=pair NUM_CORES=$(CORE_THREADS)
-	klayout -b -r scripts/gds_no_date.py -rd gds=$(CORE_FINAL)/6_final.gds
+	klayout -b -r scripts/gds_no_date.py -rd gds=$(PAIR_CORE)/6_final.gds
 	signoff run signoff/fhlt_core_pair.toml --only parasitics --out build/signoff/fhlt_core_pair_eco
 	touch $@
 
 # Hand-off views of release 1.2; the committed copies under views/release_1_2
 # are compared with these by sign-off
 pair-views: pair-port-views pair-core-views
-	VIEWS_RUN=$(RUN_NAME) python3 scripts/views_manifest.py $(FINAL_VIEWS)
+	VIEWS_RUN=$(RUN_NAME) python3 scripts/views_manifest.py $(PAIR_VIEWS)
 
 pair-port-views: build/fhlt_port/pair/done
 	$(MAKE) -C flow/fhlt_port handoff NUM_CORES=$(PORT_THREADS) ECO_VARIANT=pair VIEW_VARIANT=pair \
-	  VIEWS=$(CURDIR)/build/fhlt_port/views_pair SIGNOFF_SPEF=$(CURDIR)/$(PORT_FINAL_SPEF) \
-	  HANDOFF=$(CURDIR)/$(FINAL_VIEWS)/fhlt_port HANDOFF_SPEF=$(CURDIR)/$(PORT_FINAL_SPEF) \
+	  VIEWS=$(CURDIR)/build/fhlt_port/views_pair SIGNOFF_SPEF=$(CURDIR)/$(PAIR_PORT_SPEF) \
+	  HANDOFF=$(CURDIR)/$(PAIR_VIEWS)/fhlt_port HANDOFF_SPEF=$(CURDIR)/$(PAIR_PORT_SPEF) \
 	  HANDOFF_LOGS=$(CURDIR)/build/fhlt_port/handoff_pair
 
 pair-core-views: build/fhlt_core/pair/done pair-port-views
 	$(MAKE) -j3 -C flow/fhlt_core handoff NUM_CORES=$(CORE_THREADS) ECO_VARIANT=pair FHLT_PORT_VARIANT=pair \
 	  PORT_VIEWS=$(CURDIR)/build/fhlt_port/views_pair VIEWS=$(CURDIR)/build/fhlt_core/views_pair \
-	  VIEW_SPEF_DIR=$(CURDIR)/$(CORE_FINAL_SPEF) \
-	  HANDOFF=$(CURDIR)/$(FINAL_VIEWS)/fhlt_core HANDOFF_SPEF=$(CURDIR)/$(CORE_FINAL_SPEF) \
+	  VIEW_SPEF_DIR=$(CURDIR)/$(PAIR_CORE_SPEF) \
+	  HANDOFF=$(CURDIR)/$(PAIR_VIEWS)/fhlt_core HANDOFF_SPEF=$(CURDIR)/$(PAIR_CORE_SPEF) \
 	  HANDOFF_LOGS=$(CURDIR)/build/fhlt_core/handoff_pair
 
 signoff-pair-port: pair-views
@@ -322,24 +329,133 @@ signoff-pair-port: pair-views
 signoff-pair-core: pair-views signoff-pair-port
 	signoff run signoff/fhlt_core_pair.toml
 
-# Release 1.1 rebuilt and checked against its record, the statistics-pair
-# ECO on it, then sign-off of release 1.2 and the own checks
-# Release 1.1's top is rebuilt beside the partition's patch, which needs only
-# the partition. The partition's sign-off run goes on beside the views, and the top's
-# beside the own checks; the top's run starts once the partition's has ended,
-# since it reads that verdict. Each sign-off run and own check runs even when
-# one before it has failed, and the target fails at the end if any did.
+# Release 1.3: ECOs on release 1.2's routed levels
+# The RTL and bench change stands in eco/time_status.patch, applied to a copy
+# of release 1.2's patched source.
+REPAIR = build/repair
+REPAIR_SRC = $(REPAIR)/src
+REPAIR_RTL = $(patsubst rtl/%,$(CURDIR)/$(REPAIR_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+PORT_SRAM_CLOCK = build/fhlt_port/results/ihp-sg13g2/fhlt_port/sram_clock
+CORE_PATCH = build/fhlt_core/results/ihp-sg13g2/fhlt_core/patch
+
+.PHONY: repair-source repair-synth repair-patch repair-port repair-core repair-views repair-port-views repair-core-views \
+	signoff-repair-port signoff-repair-core
+repair-source: $(REPAIR_SRC)/done
+
+$(REPAIR_SRC)/done: $(PAIR_SRC)/done eco/time_status.patch
+	rm -rf $(REPAIR_SRC)
+	mkdir -p $(REPAIR_SRC)
+	cp -r $(PAIR_SRC)/rtl $(PAIR_SRC)/model $(PAIR_SRC)/tb $(REPAIR_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(REPAIR_SRC) < eco/time_status.patch
+	touch $@
+
+# Partition: the SRAM clock branch moved onto the registers' latency, then an
+# ECO round on sign-off's extraction of the move. The SRAM read paths lose
+# the early clock, so setup is repaired to a margin, as in release 1.2's
+# second round.
+PORT_REPAIR_SETUP_MARGIN ?= 0.6
+repair-port: build/fhlt_port/repair/done
+
+build/fhlt_port/repair/done: build/fhlt_port/pair/done flow/scripts/sram_clock.tcl flow/scripts/eco.tcl scripts/antenna_strict.sh
+	mkdir -p build/fhlt_port/repair
+	CELLS_ODB=$(PAIR_PORT)/6_final.odb CELLS_OUT=build/fhlt_port/repair/frozen_cells.txt \
+	  openroad -no_init -exit scripts/cell_names.tcl > build/fhlt_port/repair/frozen_cells.log
+	$(MAKE) -C flow/fhlt_port sram_clock NUM_CORES=$(PORT_THREADS) SRAM_CLOCK_FROM=pair \
+	  SRAM_CLOCK_PARASITICS=$(CURDIR)/$(PAIR_PORT_SPEF)
+	-NUM_CORES=$(PORT_THREADS) scripts/antenna_strict.sh $(PORT_SRAM_CLOCK)/6_final.gds fhlt_port build/fhlt_port/repair/strict
+	signoff run signoff/fhlt_port_repair.toml --only parasitics -D variant=sram_clock --out build/signoff/fhlt_port_sram_clock
+	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=repair ECO_FROM=$(CURDIR)/$(PORT_SRAM_CLOCK) \
+	  ECO_KEEP_PLACEMENT=$(CURDIR)/build/fhlt_port/repair/frozen_cells.txt \
+	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_port_sram_clock/parasitics ECO_SETUP_MARGIN=$(PORT_REPAIR_SETUP_MARGIN) \
+	  ECO_ANTENNA_RDB=$(CURDIR)/build/fhlt_port/repair/strict/antenna_strict.lyrdb
+	signoff run signoff/fhlt_port_repair.toml --only parasitics --out build/signoff/fhlt_port_repair_eco
+	touch $@
+
+repair-port-views: build/fhlt_port/repair/done
+	$(MAKE) -C flow/fhlt_port handoff NUM_CORES=$(PORT_THREADS) ECO_VARIANT=repair VIEW_VARIANT=repair \
+	  VIEWS=$(CURDIR)/build/fhlt_port/views_repair SIGNOFF_SPEF=$(CURDIR)/$(PORT_FINAL_SPEF) \
+	  HANDOFF=$(CURDIR)/$(FINAL_VIEWS)/fhlt_port HANDOFF_SPEF=$(CURDIR)/$(PORT_FINAL_SPEF) \
+	  HANDOFF_LOGS=$(CURDIR)/build/fhlt_port/handoff_repair
+
+# Top: the new RTL through the top's own synthesis, as sign-off's files.synth
+# The netlist alone, since the top's database needs the partition's views.
+repair-synth: $(CORE_FINAL)/1_2_yosys.v
+
+$(CORE_FINAL)/1_2_yosys.v: $(REPAIR_SRC)/done
+	$(MAKE) -C flow/fhlt_core netlist FLOW_VARIANT=repair NUM_CORES=$(CORE_THREADS) VERILOG_FILES="$(REPAIR_RTL)"
+
+# The edits between release 1.2's top and the new netlist
+# Release 1.2's top is release 1.1's after its ECO round, so that database is
+# the start. The partition's pins are the same in every release.
+repair-patch: $(REPAIR)/edits.tcl
+
+$(REPAIR)/edits.tcl: $(CORE_FINAL)/1_2_yosys.v build/fhlt_core/eco/done scripts/eco_patch.py scripts/flat_netlist.tcl
+	FLAT_IN=$(CORE_FINAL)/1_2_yosys.v FLAT_TOP=fhlt_core FLAT_OUT=$(REPAIR)/new_flat.v \
+	  FLAT_BLOCKS="build/fhlt_port/views/fhlt_port.lef build/fhlt_port/views/fhlt_port_typ.lib" \
+	  openroad -no_init -exit scripts/flat_netlist.tcl > $(REPAIR)/flat_netlist.log
+	python3 scripts/eco_patch.py --liberty $(KIT_TYP_LIB) $(SRAM_TYP_LIB) build/fhlt_port/views/fhlt_port_typ.lib \
+	  --routed $(CORE_RESULTS)/6_final.v \
+	  --new $(REPAIR)/new_flat.v --prefix eco_time --tcl $@.tmp --report $(REPAIR)/patch_report.txt \
+	  --frozen $(REPAIR)/frozen_except.toml --target repair-patch
+	diff -u signoff/fhlt_core_repair_except.toml $(REPAIR)/frozen_except.toml
+	mv $@.tmp $@
+
+# The patch placed and routed on the top, with release 1.3's partition
+# inside, then an ECO round of the top's own
+repair-core: build/fhlt_core/repair/done
+
+REPAIR_CORE_VIEWS = PORT_VIEWS=$(CURDIR)/build/fhlt_port/views_repair FHLT_PORT_VARIANT=repair
+build/fhlt_core/repair/done: $(REPAIR)/edits.tcl repair-port-views flow/scripts/patch.tcl flow/scripts/eco.tcl
+	mkdir -p build/fhlt_core/repair
+	CELLS_ODB=$(CORE_RESULTS)/6_final.odb CELLS_OUT=build/fhlt_core/repair/frozen_cells.txt \
+	  openroad -no_init -exit scripts/cell_names.tcl > build/fhlt_core/repair/frozen_cells.log
+	$(MAKE) -C flow/fhlt_core patch NUM_CORES=$(CORE_THREADS) PATCH_EDITS=$(CURDIR)/$(REPAIR)/edits.tcl \
+	  $(REPAIR_CORE_VIEWS)
+	signoff run signoff/fhlt_core_repair.toml --only parasitics -D variant=patch --out build/signoff/fhlt_core_patch
+	$(MAKE) -C flow/fhlt_core eco NUM_CORES=$(CORE_THREADS) ECO_VARIANT=repair ECO_FROM=$(CURDIR)/$(CORE_PATCH) \
+	  ECO_KEEP_PLACEMENT=$(CURDIR)/build/fhlt_core/repair/frozen_cells.txt \
+	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_core_patch/parasitics ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN) \
+	  ECO_CROSSING_SDC=$(CURDIR)/constraints/fhlt_core_func.sdc \
+	  $(REPAIR_CORE_VIEWS)
+	signoff run signoff/fhlt_core_repair.toml --only parasitics --out build/signoff/fhlt_core_repair_eco
+	touch $@
+
+# Hand-off views of release 1.3; the committed copies under views/release_1_3
+# are compared with these by sign-off
+repair-views: repair-port-views repair-core-views
+	VIEWS_RUN=$(RUN_NAME) python3 scripts/views_manifest.py $(FINAL_VIEWS)
+
+repair-core-views: build/fhlt_core/repair/done repair-port-views
+	$(MAKE) -j3 -C flow/fhlt_core handoff NUM_CORES=$(CORE_THREADS) ECO_VARIANT=repair $(REPAIR_CORE_VIEWS) \
+	  VIEWS=$(CURDIR)/build/fhlt_core/views_repair VIEW_SPEF_DIR=$(CURDIR)/$(CORE_FINAL_SPEF) \
+	  HANDOFF=$(CURDIR)/$(FINAL_VIEWS)/fhlt_core HANDOFF_SPEF=$(CURDIR)/$(CORE_FINAL_SPEF) \
+	  HANDOFF_LOGS=$(CURDIR)/build/fhlt_core/handoff_repair
+
+signoff-repair-port: repair-views
+	signoff run signoff/fhlt_port_repair.toml
+
+signoff-repair-core: repair-views signoff-repair-port
+	signoff run signoff/fhlt_core_repair.toml
+
+# Release 1.1 rebuilt and checked against its record, the ECOs of releases
+# 1.2 and 1.3 on it, then sign-off of release 1.3 and the own checks
+# Release 1.1's top and the top's patch are made beside the partition's ECOs,
+# which need only the partition. The partition's sign-off run goes on beside
+# the top's ECO and the views, and the top's beside the own checks; the top's
+# run starts once the partition's has ended, since it reads that verdict.
+# Each sign-off run and own check runs even when one before it has failed,
+# and the target fails at the end if any did.
 signoff:
 	$(MAKE) port-views
-	$(MAKE) release-1-1 > build/release_1_1.log 2>&1 & top=$$!; \
-	$(MAKE) build/fhlt_port/pair/done || { wait $$top; exit 1; }; \
+	{ $(MAKE) release-1-1 && $(MAKE) repair-patch; } > build/release_1_1.log 2>&1 & top=$$!; \
+	$(MAKE) build/fhlt_port/repair/done || { wait $$top; exit 1; }; \
 	wait $$top || { tail -20 build/release_1_1.log; exit 1; }
-	$(MAKE) pair-port-views
+	$(MAKE) repair-port-views
 	status=0; \
-	signoff run signoff/fhlt_port_pair.toml $(RECORD) > build/signoff_fhlt_port_pair.log 2>&1 & port=$$!; \
-	$(MAKE) pair-views || { wait $$port; exit 1; }; \
-	wait $$port || status=1; tail -3 build/signoff_fhlt_port_pair.log; \
-	signoff run signoff/fhlt_core_pair.toml $(RECORD) > build/signoff_fhlt_core_pair.log 2>&1 & core=$$!; \
+	signoff run signoff/fhlt_port_repair.toml $(RECORD) > build/signoff_fhlt_port_repair.log 2>&1 & port=$$!; \
+	$(MAKE) repair-views || { wait $$port; exit 1; }; \
+	wait $$port || status=1; tail -3 build/signoff_fhlt_port_repair.log; \
+	signoff run signoff/fhlt_core_repair.toml $(RECORD) > build/signoff_fhlt_core_repair.log 2>&1 & core=$$!; \
 	$(MAKE) -k -j3 own-checks || status=1; \
-	wait $$core || status=1; tail -3 build/signoff_fhlt_core_pair.log; \
+	wait $$core || status=1; tail -3 build/signoff_fhlt_core_repair.log; \
 	exit $$status

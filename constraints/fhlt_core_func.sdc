@@ -8,6 +8,15 @@ create_clock -name aclk -period 16.276 [get_ports s_axi_aclk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Offset of the two clocks at the pins
+# Chip integration may place the rising edges of clk and s_axi_aclk up to
+# 0.2 ns apart either way, so the paths between the clocks take that much
+# more uncertainty. The ECO round of the top reads these four lines too.
+set_clock_uncertainty -setup 0.45 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 0.45 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.25 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 0.25 -from [get_clocks aclk] -to [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

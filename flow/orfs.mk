@@ -41,7 +41,7 @@ picture:
 # Synthesized netlist alone, for a level whose floorplan waits for other views
 .PHONY: netlist
 netlist:
-	$(ORFS) $(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/base/1_2_yosys.v
+	$(ORFS) $(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/$(or $(FLOW_VARIANT),base)/1_2_yosys.v
 
 # ECO round on the routed level, written as FLOW_VARIANT=eco, e.g.
 # make -C flow/fhlt_port eco ECO_ANTENNA_RDB=$PWD/build/fhlt_port/eco/strict/antenna_strict.lyrdb
@@ -57,13 +57,14 @@ ECO_DIODE ?= sg13g2_antennanp
 ECO_PARTITION_HOLD_UNCERTAINTY ?=
 ECO_SETUP_MARGIN ?=
 ECO_KEEP_PLACEMENT ?=
+ECO_CROSSING_SDC ?=
 .PHONY: eco
 eco:
 	mkdir -p $(WORK_HOME)/$(ECO_VARIANT)
 	ECO_BASE=$(ECO_FROM) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_ANTENNA_RDB=$(if $(ECO_ANTENNA_RDB),$(abspath $(ECO_ANTENNA_RDB))) ECO_DIODE=$(ECO_DIODE) \
 	  ECO_PARTITION_HOLD_UNCERTAINTY=$(ECO_PARTITION_HOLD_UNCERTAINTY) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_KEEP_PLACEMENT=$(ECO_KEEP_PLACEMENT) \
+	  ECO_KEEP_PLACEMENT=$(ECO_KEEP_PLACEMENT) ECO_CROSSING_SDC=$(ECO_CROSSING_SDC) \
 	  ECO_REPORT=$(WORK_HOME)/$(ECO_VARIANT)/eco_report.txt \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
@@ -88,6 +89,26 @@ patch:
 	cp $(PATCH_RESULTS)/6_1_fill.sdc $(PATCH_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=patch do-gds
 	klayout -b -r $(ROOT)/scripts/gds_no_date.py -rd gds=$(PATCH_RESULTS)/6_final.gds
+
+# SRAM clock branch onto the registers' latency, on a routed partition,
+# written as FLOW_VARIANT=SRAM_CLOCK_VARIANT; SRAM_CLOCK_PARASITICS is
+# sign-off's extraction of the start
+SRAM_CLOCK_FROM ?= eco
+SRAM_CLOCK_VARIANT ?= sram_clock
+SRAM_CLOCK_PARASITICS ?=
+SRAM_CLOCK_LEAD ?= 0.2
+SRAM_CLOCK_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/$(SRAM_CLOCK_VARIANT)
+.PHONY: sram_clock
+sram_clock:
+	mkdir -p $(WORK_HOME)/$(SRAM_CLOCK_VARIANT)
+	SRAM_CLOCK_BASE=$(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/$(SRAM_CLOCK_FROM) \
+	  SRAM_CLOCK_PARASITICS=$(abspath $(SRAM_CLOCK_PARASITICS)) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) \
+	  SRAM_CLOCK_RADIUS=150 SRAM_CLOCK_FANOUT=8 SRAM_CLOCK_REPORT=$(WORK_HOME)/$(SRAM_CLOCK_VARIANT)/sram_clock_report.txt \
+	  $(ORFS) FLOW_VARIANT=$(SRAM_CLOCK_VARIANT) RUN_SCRIPT=$(ROOT)/flow/scripts/sram_clock.tcl RUN_LOG_NAME_STEM=6_0_sram_clock run
+	$(ORFS) FLOW_VARIANT=$(SRAM_CLOCK_VARIANT) do-6_report
+	cp $(SRAM_CLOCK_RESULTS)/6_1_fill.sdc $(SRAM_CLOCK_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(SRAM_CLOCK_VARIANT) do-gds
+	klayout -b -r $(ROOT)/scripts/gds_no_date.py -rd gds=$(SRAM_CLOCK_RESULTS)/6_final.gds
 
 # Libraries and extraction corners of the timing views
 KIT_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell

@@ -45,7 +45,7 @@ if {[info exists ::env(TAP_CORNER)]} {
       if {[get_property $cell ref_name] eq $::env(TAP_PARTITION)} {
         set kind tap
       } elseif {[get_property $cell is_memory]} {
-        continue
+        set kind "memory [get_name $clock]"
       } else {
         set kind "register [get_name $clock]"
       }
@@ -95,7 +95,7 @@ proc session {role corner odb sdc parasitics} {
   }
   set found {}
   foreach line [split $output \n] {
-    if {[regexp {^(tap|register \S+) (\S+) (\S+) (\S+)$} $line -> kind pin late early]} {
+    if {[regexp {^(tap|register \S+|memory \S+) (\S+) (\S+) (\S+)$} $line -> kind pin late early]} {
       lappend found [list $kind $pin [number $late "$role $corner: $pin"] [number $early "$role $corner: $pin"]]
     }
   }
@@ -126,29 +126,37 @@ proc summary {members} {
 }
 
 # Each level and corner is timed in an openroad session of its own. A
-# partition flip-flop's insertion is the arrival at the partition's clock pin
-# in the top plus its own latency inside the partition, which is timed on the
-# partition's database. The SRAM clock pins are left out, because the
-# partition clocks them early on purpose, and its view's min_clock_tree_path
-# is theirs. As in sign-off, a register's arrival is the midpoint of its early
-# and late arrivals, and skew and tap spread are taken on those. Insertion is
-# the latest late arrival.
+# partition sink's insertion is the arrival at the partition's clock pin in
+# the top plus its own latency inside the partition, which is timed on the
+# partition's database. The sinks are its flip-flops and its SRAM clock pins.
+# As in sign-off, a sink's arrival is the midpoint of its early and late
+# arrivals, and skew and tap spread are taken on those. Insertion is the
+# latest late arrival.
 foreach corner [dict get $options -corners] {
   set parasitics [dict get $options -parasitics]
   if {[dict get $options -spef_$corner] ne ""} { set parasitics [dict get $options -spef_$corner] }
   set port_parasitics [dict get $options -port_parasitics]
   if {[dict get $options -port_spef_$corner] ne ""} { set port_parasitics [dict get $options -port_spef_$corner] }
 
-  # Partition flip-flops, from its own clock pin
+  # Partition sinks, from its own clock pin
   set inside {}
+  set memories {}
   foreach item [session port $corner [dict get $options -port_odb] [dict get $options -port_sdc] $port_parasitics] {
     lassign $item kind pin late early
-    if {$kind eq "register clk" && $late ne "" && $early ne ""} { lappend inside [list [middle $late $early] $late] }
+    if {$late eq "" || $early eq ""} continue
+    if {$kind eq "register clk"} { lappend inside [list [middle $late $early] $late] }
+    if {$kind eq "memory clk"} { lappend memories [list [middle $late $early] $late] }
   }
   if {![llength $inside]} {
     lappend failed "$corner: no flip-flop of the partition timed"
     continue
   }
+  if {![llength $memories]} {
+    lappend failed "$corner: no SRAM clock pin of the partition timed"
+    continue
+  }
+  lassign [summary $memories] memory_count memory_min memory_mean memory_max memory_latest
+  lappend inside {*}$memories
   lassign [summary $inside] inside_count inside_min inside_mean inside_max inside_latest
 
   # Top registers and taps
@@ -185,8 +193,8 @@ foreach corner [dict get $options -corners] {
   row spread - - [ns $spread]
   check "$corner: tap spread" $spread [dict get $options -tap_spread]
 
-  puts "Register insertion at $corner (ns)"
-  row group registers min mean max skew "latest late"
+  puts "Sink insertion at $corner (ns)"
+  row group sinks min mean max skew "latest late"
   set flat {}
   dict for {group members} $groups {
     lassign [summary $members] count low mean high latest
@@ -199,6 +207,8 @@ foreach corner [dict get $options -corners] {
     set high [expr {$mid + $inside_max}]
     set latest [expr {$late + $inside_latest}]
     row $instance $inside_count [ns $low] [ns [expr {$mid + $inside_mean}]] [ns $high] [ns [expr {$high - $low}]] [ns $latest]
+    row "  SRAM clocks" $memory_count [ns [expr {$mid + $memory_min}]] [ns [expr {$mid + $memory_mean}]] \
+      [ns [expr {$mid + $memory_max}]] - [ns [expr {$late + $memory_latest}]]
     check "$corner: skew in $instance" [expr {$high - $low}] [dict get $options -partition_skew]
     lappend flat [list $low $high $latest]
   }

@@ -49,6 +49,21 @@ if {[env_var_exists_and_non_empty ECO_PARTITION_HOLD_UNCERTAINTY]} {
   note "hold uncertainty $::env(ECO_PARTITION_HOLD_UNCERTAINTY) ns at [llength $clock_pins] partition clock pins"
 }
 
+# Offset of the top's two clocks
+# The flow's constraints leave out the offset between clk and s_axi_aclk that
+# the sign-off modes allow at the pins, so the round takes their inter-clock
+# uncertainty from ECO_CROSSING_SDC and repairs the crossings against it.
+if {[env_var_exists_and_non_empty ECO_CROSSING_SDC]} {
+  set stream [open $::env(ECO_CROSSING_SDC)]
+  set crossing [regexp -all -inline -line {^set_clock_uncertainty .* -from .*$} [read $stream]]
+  close $stream
+  if {![llength $crossing]} { error "ECO: no inter-clock uncertainty in $::env(ECO_CROSSING_SDC)" }
+  foreach line $crossing {
+    eval $line
+    note "crossing: $line"
+  }
+}
+
 # Fanout as sign-off counts it
 # OpenSTA counts an antenna diode as a load, and repair has put diodes on nets
 # that already drive 8 cells. Sign-off counts diodes as capacitance only, so a

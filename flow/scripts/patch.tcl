@@ -37,6 +37,10 @@ proc instance_state {block} {
   return $state
 }
 
+# At the top, the trunk stays the only clock tree on TopMetal1
+if {[get_pins -quiet htree_core/X] ne ""} {
+  source [file join [file dirname [info script]] trunk_clocks.tcl]
+}
 remove_fillers
 global_route -start_incremental
 set before [instance_state $block]
