@@ -351,9 +351,10 @@ $(REPAIR_SRC)/done: $(PAIR_SRC)/done eco/time_status.patch
 
 # Partition: the SRAM clock branch moved onto the registers' latency, then an
 # ECO round on sign-off's extraction of the move. The SRAM read paths lose
-# the early clock, so setup is repaired to a margin, as in release 1.2's
-# second round.
-PORT_REPAIR_SETUP_MARGIN ?= 0.6
+# the early clock, which no repair can give back, so the round's setup margin
+# stays below their slack; the SRAM's write inputs lose their hold margin,
+# which the round repairs.
+PORT_REPAIR_SETUP_MARGIN ?= 0.3
 repair-port: build/fhlt_port/repair/done
 
 build/fhlt_port/repair/done: build/fhlt_port/pair/done flow/scripts/sram_clock.tcl flow/scripts/eco.tcl scripts/antenna_strict.sh

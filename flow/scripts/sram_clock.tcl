@@ -7,6 +7,13 @@
 # with the buffer's own delay, brings the SRAMs SRAM_CLOCK_LEAD ahead of the
 # registers' mean. The choice is timed on sign-off's slow extraction of the
 # start. Only the two nets whose pins change are routed again.
+#
+# The lead keeps some of the read path's gain (clock to A_DOUT is 6.95 ns at
+# the slow corner) and of the write data's hold at the SRAM (0.32 ns library
+# hold at the fast corner), and the skew takes it on top of the registers'
+# own spread above their mean (about 0.12 ns), so 0.25 ns stays clear of the
+# 0.5 ns. The tree nets near the SRAM gap are all within three levels of the
+# leaves, so the tap may lie up to SRAM_CLOCK_RADIUS away.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
