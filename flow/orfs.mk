@@ -96,7 +96,7 @@ patch:
 SRAM_CLOCK_FROM ?= eco
 SRAM_CLOCK_VARIANT ?= sram_clock
 SRAM_CLOCK_PARASITICS ?=
-SRAM_CLOCK_LEAD ?= 0.25
+SRAM_CLOCK_LEAD ?= 0.2
 SRAM_CLOCK_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/$(LEVEL)/$(SRAM_CLOCK_VARIANT)
 .PHONY: sram_clock
 sram_clock:

@@ -11,7 +11,7 @@
 # The lead keeps some of the read path's gain (clock to A_DOUT is 6.95 ns at
 # the slow corner) and of the write data's hold at the SRAM (0.32 ns library
 # hold at the fast corner), and the skew takes it on top of the registers'
-# own spread above their mean (about 0.12 ns), so 0.25 ns stays clear of the
+# own spread above their mean (about 0.12 ns), so 0.2 ns stays clear of the
 # 0.5 ns. The tree nets near the SRAM gap are all within three levels of the
 # leaves, so the tap may lie up to SRAM_CLOCK_RADIUS away.
 
@@ -58,21 +58,24 @@ if {[llength $memories] != 4} { error "SRAM clock: [llength $memories] SRAM cloc
 set register_mean [mean $registers]
 set buffer [$block findInst sram_clkbuf]
 if {$buffer eq "NULL"} { error "SRAM clock: no sram_clkbuf" }
-set buffer_input [arrival [get_pins sram_clkbuf/A]]
-set stage [expr {[mean $memories] - $buffer_input}]
-set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD) - $stage}]
-note [format "registers %d, mean %.3f ns; SRAM clock pins %.3f to %.3f ns; buffer stage %.3f ns" \
-  [llength $registers] $register_mean [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories] $stage]
+set wire [expr {[mean $memories] - [arrival [get_pins sram_clkbuf/X]]}]
+set target [expr {$register_mean - $::env(SRAM_CLOCK_LEAD)}]
+note [format "registers %d, mean %.3f ns; SRAM clock pins %.3f to %.3f ns, %.3f ns after the buffer" \
+  [llength $registers] $register_mean [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories] $wire]
 
 # Tap
 # A net of the tree driven by a clock buffer, near the SRAM buffer and with a
-# load to spare, whose arrival is nearest the target. The wire to the buffer
-# adds a little, so each 100 um of distance counts as 30 ps.
+# load to spare. The SRAMs' arrival from it is taken as the net's arrival,
+# plus the delay of the tree buffer that drives it (the SRAM buffer, of the
+# same cell, then sees a tree's slew, where on the port's net it took 0.289
+# ns), plus the wire to the pins. The wire to the SRAM buffer is left out: a
+# first trial, 265 um from the tap, came within 15 ps of this sum.
 set dbu [$block getDbUnitsPerMicron]
 set box [$buffer getBBox]
 set x [expr {([$box xMin] + [$box xMax]) / 2}]
 set y [expr {([$box yMin] + [$box yMax]) / 2}]
 set radius [expr {$::env(SRAM_CLOCK_RADIUS) * $dbu}]
+set master [[$buffer getMaster] getName]
 set best ""
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
@@ -83,20 +86,22 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || $loads >= $::env(SRAM_CLOCK_FANOUT)} continue
   set inst [$driver getInst]
-  if {$inst eq $buffer || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+  if {$inst eq $buffer || [[$inst getMaster] getName] ne $master} continue
   set driver_box [$inst getBBox]
   set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
   if {$distance > $radius} continue
   set at [arrival [get_pins [$inst getName]/X]]
-  set score [expr {abs($at + 0.0003 * $distance / $dbu - $target)}]
+  set stage [expr {$at - [arrival [get_pins [$inst getName]/A]]}]
+  set expected [expr {$at + $stage + $wire}]
+  set score [expr {abs($expected - $target)}]
   if {$best eq "" || $score < [lindex $best 0]} {
-    set best [list $score $net $at [expr {$distance / $dbu}] $loads]
+    set best [list $score $net $at $expected [expr {$distance / $dbu}] $loads]
   }
 }
 if {$best eq ""} { error "SRAM clock: no clock net within $::env(SRAM_CLOCK_RADIUS) um of sram_clkbuf" }
-lassign $best score tap at distance loads
-note [format "tap %s: arrival %.3f ns against %.3f ns, %.0f um from the buffer, %d loads" \
-  [$tap getName] $at $target $distance $loads]
+lassign $best score tap at expected distance loads
+note [format "tap %s: arrival %.3f ns, SRAM clock pins expected at %.3f ns against %.3f ns, %.0f um from the buffer, %d loads" \
+  [$tap getName] $at $expected $target $distance $loads]
 
 # Move
 remove_fillers
