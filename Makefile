@@ -355,6 +355,9 @@ $(REPAIR_SRC)/done: $(PAIR_SRC)/done eco/time_status.patch
 # stays below their slack; the SRAM's write inputs lose their hold margin,
 # which the round repairs.
 PORT_REPAIR_SETUP_MARGIN ?= 0.3
+# The round's own extraction after a trial of the move left -0.009 ns of hold
+# at the SRAM inputs (slow corner) where it had repaired to 0 (trial r2)
+PORT_REPAIR_HOLD_MARGIN ?= 0.05
 repair-port: build/fhlt_port/repair/done
 
 build/fhlt_port/repair/done: build/fhlt_port/pair/done flow/scripts/sram_clock.tcl flow/scripts/eco.tcl scripts/antenna_strict.sh
@@ -368,6 +371,7 @@ build/fhlt_port/repair/done: build/fhlt_port/pair/done flow/scripts/sram_clock.t
 	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=repair ECO_FROM=$(CURDIR)/$(PORT_SRAM_CLOCK) \
 	  ECO_KEEP_PLACEMENT=$(CURDIR)/build/fhlt_port/repair/frozen_cells.txt \
 	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_port_sram_clock/parasitics ECO_SETUP_MARGIN=$(PORT_REPAIR_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(PORT_REPAIR_HOLD_MARGIN) \
 	  ECO_ANTENNA_RDB=$(CURDIR)/build/fhlt_port/repair/strict/antenna_strict.lyrdb
 	signoff run signoff/fhlt_port_repair.toml --only parasitics --out build/signoff/fhlt_port_repair_eco
 	touch $@

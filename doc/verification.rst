@@ -5,7 +5,7 @@ The top-level testbench ``fhlt_tb`` drives ``fhlt_core`` through its pins only
 and compares everything that comes out with a reference model,
 ``fhlt_model_pkg``. The model is written from the specification and the
 interface specification alone, so a disagreement points either at the design
-or at a reading of the documents. The bench has thirteen runs, selected with
+or at a reading of the documents. The bench has twelve runs, selected with
 ``+test=NAME``. Each run takes some tens of thousands to a few hundred
 thousand clk cycles and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
@@ -140,6 +140,15 @@ about the other three.
        refused), and four unguarded steps that bring the epoch round. A rate
        and a step in one write, TOD_NS, the 1PPS capture A(s + 2) and
        PPS_COUNT, which a burst of 4,100 short pulses takes through bit 12.
+       Then the held step at the guard's end: a step and a guard of 151 or
+       152 cycles, a second step written inside the guard, and one access
+       that lands in a chosen clk cycle from 4 before to 5 after the first
+       cycle past the guard, a TOD_STATUS read or a TOD_STEP_LO, TOD_STEP_HI
+       or TOD_CTRL STEP write, 40 repetitions in all. A read must show the
+       epoch, STEP_PENDING and GUARD of its cycle, and a write must complete
+       with SLVERR and no effect while STEP_PENDING is 1 and with OKAY and
+       effect after. The same accesses follow an unheld step as early as the
+       bridge allows.
      - DR-06, SR-4
    * - hist
      - Every bin of port 0 and a sample of the others read 0 after power-up,
@@ -225,23 +234,6 @@ about the other three.
        upper-half latch, and COUNT reads made with STATS_PAIR clear leave
        nothing that a SUM read after setting STATS_PAIR returns.
      -
-   * - step_hold
-     - The traffic of ``time``, with a step and a guard of 151 or 152
-       cycles, and a second step written inside the guard and held. One
-       access then lands in a chosen clk cycle from 4 before to 5 after the
-       first cycle past the guard: a TOD_STATUS read, a TOD_STEP_LO or
-       TOD_STEP_HI write, or a TOD_CTRL write with STEP set, 40 repetitions
-       in all. A read must show the epoch, STEP_PENDING and GUARD of its
-       cycle, and a write must complete with SLVERR and no effect while
-       STEP_PENDING is 1 and with OKAY and effect after. An access reaches
-       the top registers 4 clk cycles after its AXI handshake, measured
-       once from the value of a TOD_NS_LO read, and since accesses start on
-       aclk edges the two guard lengths reach both clk cycles of an aclk
-       period. The same accesses follow an unheld step as early as the
-       bridge allows, which is 13 cycles after the step shows, so the
-       cycles between an unheld STEP write and its step are not reached by
-       any access at the pins.
-     -
 
 DR-04, DR-07, DR-08 and DR-12 concern timing and the floorplan and are not
 bench items. The ``passthrough`` run only shows the 2-cycle pin-to-pin
@@ -250,6 +242,14 @@ reached, and the run checks that signatures of streams 4 to 7 count in
 ID_ERRORS and never reach the statistics or bins of streams 0 to 3, which
 their low two bits would address. At STREAMS = 8 the same run checks that
 stream 7 is accepted.
+
+In the held-step sequence of ``time``, an access reaches the top registers 4
+clk cycles after its AXI handshake. The run measures this once from a
+TOD_NS_LO read, whose value is A of the cycle in which it was sampled, and
+takes the same for writes. Accesses start on aclk edges, so the two guard
+lengths reach both clk cycles of an aclk period. After an unheld step the
+first access lands 13 cycles after the step at the earliest, so the cycles
+between an unheld STEP write and its step are not reached from the pins.
 
 A SUM_LO read that the pair latch answers skips the wait for the statistics
 multiplexer. The pins do not show this: every stream block read takes 20

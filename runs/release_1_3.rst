@@ -1,0 +1,124 @@
+Release 1.3: time-of-day status, SRAM clock and clock offset
+=============================================================
+
+Release 1.3 mends three faults of release 1.2 in one change of the layout.
+
+- TOD_STATUS showed no pending step in the cycle before a held step reached
+  A, and a step write in that cycle was accepted (interface specification,
+  Top registers: "Until then STEP_PENDING is 1").
+- The partition clocked its four SRAM clock pins about 1.5 ns ahead of its
+  registers at the slow corner, and the tap report left those pins out, so
+  the skew targets (0.5 ns within a partition, 0.8 ns flat) were reported
+  as met on the registers alone.
+- Nothing stated how far apart the rising edges of ``clk`` and
+  ``s_axi_aclk`` may be at the pins, although 95 flip-flops take data from
+  the other clock without a synchronizer.
+
+The change is made as ECOs on release 1.2's routed levels: the RTL fix on
+the top, and the SRAM clock on the partition. ``rtl/`` stays at release 1.1
+and ``eco/stats_pair.patch`` makes release 1.2's source, as before;
+``eco/time_status.patch`` applies on that copy in ``build/repair/src``.
+Release 1.3 is signed off by ``signoff/fhlt_port_repair.toml`` and
+``signoff/fhlt_core_repair.toml``, against the same locked limits, each with
+a ``[frozen]`` table whose start is release 1.2's layout.
+
+Time-of-day status
+------------------
+
+The counter holds a step that arrives during the guard and takes it in the
+guard's last cycle (``step_take``), where its held flag drops. The step then
+sits one cycle in the addend (``step_applied``) and shows in A and the epoch
+in the cycle after. ``top_regs`` showed the held flag as STEP_PENDING and
+refused step writes on it, so both were wrong for that one cycle. For a step
+without a guard the flag was never set, so STEP_PENDING stayed 0 from the
+write to the step, three cycles in all. In release 1.3 STEP_PENDING is the
+request, the held flag or ``step_applied``, and the refusal uses the same
+signal. The counter is unchanged.
+
+The bench's ``time`` run now ends with the held-step sequence (verification
+plan, section Runs). A thirteenth run was refused by sign-off's limit of 12
+runs, hence the place in ``time``. The same bench on
+release 1.2's RTL fails it::
+
+   ERROR cycle 53967: TOD_STATUS sampled in cycle 53961 (guard 151, guard end +0, held step -1): 00000000 response 0, expected 00000010
+   ERROR cycle 57817: TOD_STEP_LO write landing in cycle 57811 (guard 151, guard end +0, held step -1): response 0, expected 2
+   ERROR cycle 61667: TOD_STEP_HI write landing in cycle 61661 (guard 151, guard end +0, held step -1): response 0, expected 2
+   ERROR cycle 65517: TOD_CTRL STEP write landing in cycle 65511 (guard 151, guard end +0, held step -1): response 0, expected 2
+
+and passes on release 1.3's (``signoff run signoff/fhlt_core_repair.toml
+--only lock,design,bench``, 12 of 12 runs). The cycles between an unheld
+STEP write and its step cannot be reached from the pins, because the bridge
+takes the next access 13 cycles after the step at the earliest, so that part
+of the fix has no bench run that fails without it.
+
+The top's patch comes from ``scripts/eco_patch.py`` as in release 1.2, here
+between release 1.2's top (release 1.1's after its ECO round) and the top
+synthesized from the patched source (``make repair-patch``). A dry run
+against the committed release 1.2 netlist added 189 cells and removed 170,
+with 5,212 sinks equal under four seeds; ``signoff/fhlt_core_repair_except.toml``
+lists the removed gates. ``flow/scripts/patch.tcl`` places and routes it on
+the top (variant ``patch``), keeping the H-tree the only clock tree on
+TopMetal1 as the ECO round does, and the top's own ECO round follows.
+
+SRAM clock
+----------
+
+The flow takes the SRAM clock pins off the tree before clock tree synthesis
+and drives them from one ``sg13g2_buf_16`` on the clock port's net
+(``flow/scripts/port_post_cts.tcl``), so that the read path, which spends
+6.95 ns of the 8.138 ns cycle from the clock to ``A_DOUT`` at the slow corner,
+gains about 1.4 ns. ``flow/scripts/sram_clock.tcl`` (``make -C
+flow/fhlt_port sram_clock``) keeps that buffer and moves its input to the
+tree net whose arrival, with the buffer and the wire to the pins, puts the
+SRAM clock pins 0.2 ns ahead of the registers' mean, timed on sign-off's slow
+extraction of the start. Only the two changed nets are routed again. The
+SRAMs then lose most of the read path's gain and the write data's hold
+margin at their inputs (library hold 0.32 ns at the fast corner), which the
+partition's ECO round repairs.
+
+Clock offset
+------------
+
+The integration notes (Clocking) now allow the rising edges of ``clk`` and
+``s_axi_aclk`` to be up to 0.2 ns apart at the pins, either way. The sign-off
+modes of the top add 0.2 ns of inter-clock uncertainty between the two
+clocks (setup 0.45 ns, hold 0.25 ns), so sign-off, flat timing and the
+written views all time the crossings with the offset, and the top's ECO round
+reads the same lines (``ECO_CROSSING_SDC``), because the flow's constraints
+lack them.
+
+Trials
+------
+
+Trials r1 and r2 moved the SRAM clock on release 1.1's routed partition
+before its ECO round (run clean-5's build), with sign-off's extraction of
+that layout, to try the stage before release 1.2's partition was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Trial
+     - Change
+     - Result
+   * - r1
+     - Taps within 150 um, lead 0.2 ns, SRAM buffer's delay taken from its
+       place on the port's net (0.305 ns to the pins).
+     - Nearest nets all 1.79 ns or later against a tap target of 1.57 ns.
+       Chose ``clknet_6_32_0_clk_regs`` at 1.940 ns. Routed with 0 DRC and 0
+       antenna violations.
+   * - r2
+     - Taps within 300 um, lead 0.25 ns.
+     - Chose ``clknet_3_4_1_clk_regs`` (1.550 ns, 265 um). SRAM clock pins
+       at 1.660 ns late against the registers' 2.076 ns, a lead of 0.42 ns:
+       the buffer takes 0.11 ns behind a tree buffer, not 0.289 ns as on the
+       port's net. Read path +0.802 ns, write-data hold at the SRAM
+       -0.247 ns (fast corner). The expected arrival now uses the tap's own
+       buffer stage, and the lead is 0.2 ns.
+   * - r2, round
+     - ECO round on r2's layout and its sign-off extraction, setup margin
+       0.3 ns, hold margin 0.
+     - 47 hold buffers at the SRAM inputs, 0 DRC and 0 antenna violations.
+       The round's own extraction after it: setup +0.684 ns (slow), hold
+       -0.009 ns (slow) and +0.013 ns (fast), so the round now repairs hold
+       to a margin of 0.05 ns.
