@@ -389,21 +389,24 @@ repair-synth: $(CORE_FINAL)/1_2_yosys.v
 $(CORE_FINAL)/1_2_yosys.v: $(REPAIR_SRC)/done
 	$(MAKE) -C flow/fhlt_core netlist FLOW_VARIANT=repair NUM_CORES=$(CORE_THREADS) VERILOG_FILES="$(REPAIR_RTL)"
 
-# The edits between release 1.2's top and the new netlist
-# Release 1.2's top is release 1.1's after its ECO round, so that database is
-# the start. The partition's pins are the same in every release.
+# The edits on release 1.2's top, which is release 1.1's after its ECO round
+# The new RTL changes two gate inputs of the routed top, so the edits are
+# written by hand (eco/time_status_edits.tcl), and checked by simulation
+# against the top synthesized from the patched source: every register,
+# macro input and output port must agree. Sign-off's equivalence decides.
 repair-patch: $(REPAIR)/edits.tcl
 
-$(REPAIR)/edits.tcl: $(CORE_FINAL)/1_2_yosys.v build/fhlt_core/eco/done scripts/eco_patch.py scripts/flat_netlist.tcl
+$(REPAIR)/edits.tcl: eco/time_status_edits.tcl $(CORE_FINAL)/1_2_yosys.v build/fhlt_core/eco/done \
+	  scripts/eco_patch.py scripts/flat_netlist.tcl scripts/edits_netlist.tcl
 	FLAT_IN=$(CORE_FINAL)/1_2_yosys.v FLAT_TOP=fhlt_core FLAT_OUT=$(REPAIR)/new_flat.v \
 	  FLAT_BLOCKS="build/fhlt_port/views/fhlt_port.lef build/fhlt_port/views/fhlt_port_typ.lib" \
 	  openroad -no_init -exit scripts/flat_netlist.tcl > $(REPAIR)/flat_netlist.log
+	EDITS_LEFS=build/fhlt_port/views/fhlt_port.lef EDITS_ODB=$(CORE_RESULTS)/6_final.odb EDITS_TCL=eco/time_status_edits.tcl \
+	  EDITS_OUT=$(REPAIR)/edited_flat.v openroad -no_init -exit scripts/edits_netlist.tcl > $(REPAIR)/edits_netlist.log
 	python3 scripts/eco_patch.py --liberty $(KIT_TYP_LIB) $(SRAM_TYP_LIB) build/fhlt_port/views/fhlt_port_typ.lib \
-	  --routed $(CORE_RESULTS)/6_final.v \
-	  --new $(REPAIR)/new_flat.v --prefix eco_time --tcl $@.tmp --report $(REPAIR)/patch_report.txt \
-	  --frozen $(REPAIR)/frozen_except.toml --target repair-patch
-	diff -u signoff/fhlt_core_repair_except.toml $(REPAIR)/frozen_except.toml
-	mv $@.tmp $@
+	  --routed $(REPAIR)/edited_flat.v --new $(REPAIR)/new_flat.v --tcl $(REPAIR)/unused.tcl \
+	  --report $(REPAIR)/edits_check.txt --expect-equal
+	cp eco/time_status_edits.tcl $@
 
 # The patch placed and routed on the top, with release 1.3's partition
 # inside, then an ECO round of the top's own

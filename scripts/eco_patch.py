@@ -429,6 +429,8 @@ def main():
     parser.add_argument("--seed", default="patch")
     parser.add_argument("--frozen", help="sign-off's [frozen] exceptions of the patch, as TOML")
     parser.add_argument("--target", default="pair-patch", help="make target named in the TOML's first line")
+    parser.add_argument("--expect-equal", action="store_true",
+                        help="only check: fail unless every sink of the routed netlist equals the new one")
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -497,6 +499,12 @@ def main():
     for key in changed:
         if not key.startswith("register:") or key.split(":")[1] not in added_registers:
             note(f"  changed: {key}")
+    if arguments.expect_equal:
+        if changed or added_gates:
+            note("FAIL: the routed netlist differs from the new one")
+            sys.exit(1)
+        note(f"PASS: {len(new_sinks)} sinks equal")
+        sys.exit(0)
 
     # Nets of the routed netlist by signature and by the leaves they read
     # Equal signatures with unequal leaves are a false match (a carry that

@@ -1,6 +1,6 @@
 # Release 1.3 of the top: the time-of-day status repair as an ECO on release
 # 1.2's routed top, with the partition's release 1.3 inside
-include = ["signoff/fhlt_core.limits.toml", "signoff/fhlt_core_repair_except.toml"]
+include = "signoff/fhlt_core.limits.toml"
 design = "eco/repair/design.json"
 
 # aclk comes from the system with its rising edges on every second clk edge
@@ -16,12 +16,11 @@ odb = "build/fhlt_core/results/ihp-sg13g2/fhlt_core/$variant/6_final.odb"
 gds = "build/fhlt_core/results/ihp-sg13g2/fhlt_core/$variant/6_final.gds"
 
 # Release 1.2's top, which is release 1.1's after its ECO round, is the
-# start. The removed gates are listed in the included file, which the
-# patch's generator writes.
+# start. The patch adds one gate and removes none.
 [frozen]
 start = "build/fhlt_core/results/ihp-sg13g2/fhlt_core/eco/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the removed gates fed only the logic that the patch replaces, and the patch adds no register"
+reason = "the patch adds one gate, with buffers that keep its loads off the existing drivers, and no register; the ECO round adds and resizes cells"
 
 [[mode]]
 name = "func"
