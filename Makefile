@@ -413,6 +413,10 @@ $(REPAIR)/edits.tcl: eco/time_status_edits.tcl $(CORE_FINAL)/1_2_yosys.v build/f
 repair-core: build/fhlt_core/repair/done
 
 REPAIR_CORE_VIEWS = PORT_VIEWS=$(CURDIR)/build/fhlt_port/views_repair FHLT_PORT_VARIANT=repair
+# With the clocks' offset, the crossings' hold came to +0.008 ns at the fast
+# corner on the round's own extraction after a round that repaired to 0
+# (trial t2), so the round repairs to a margin.
+CORE_REPAIR_HOLD_MARGIN ?= 0.05
 build/fhlt_core/repair/done: $(REPAIR)/edits.tcl repair-port-views flow/scripts/patch.tcl flow/scripts/eco.tcl
 	mkdir -p build/fhlt_core/repair
 	CELLS_ODB=$(CORE_RESULTS)/6_final.odb CELLS_OUT=build/fhlt_core/repair/frozen_cells.txt \
@@ -423,7 +427,7 @@ build/fhlt_core/repair/done: $(REPAIR)/edits.tcl repair-port-views flow/scripts/
 	$(MAKE) -C flow/fhlt_core eco NUM_CORES=$(CORE_THREADS) ECO_VARIANT=repair ECO_FROM=$(CURDIR)/$(CORE_PATCH) \
 	  ECO_KEEP_PLACEMENT=$(CURDIR)/build/fhlt_core/repair/frozen_cells.txt \
 	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_core_patch/parasitics ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN) \
-	  ECO_CROSSING_SDC=$(CURDIR)/constraints/fhlt_core_func.sdc \
+	  ECO_CROSSING_SDC=$(CURDIR)/constraints/fhlt_core_func.sdc ECO_HOLD_MARGIN=$(CORE_REPAIR_HOLD_MARGIN) \
 	  $(REPAIR_CORE_VIEWS)
 	signoff run signoff/fhlt_core_repair.toml --only parasitics --out build/signoff/fhlt_core_repair_eco
 	touch $@

@@ -51,14 +51,25 @@ STEP write and its step cannot be reached from the pins, because the bridge
 takes the next access 13 cycles after the step at the earliest, so that part
 of the fix has no bench run that fails without it.
 
-The top's patch comes from ``scripts/eco_patch.py`` as in release 1.2, here
-between release 1.2's top (release 1.1's after its ECO round) and the top
-synthesized from the patched source (``make repair-patch``). A dry run
-against the committed release 1.2 netlist added 189 cells and removed 170,
-with 5,212 sinks equal under four seeds; ``signoff/fhlt_core_repair_except.toml``
-lists the removed gates. ``flow/scripts/patch.tcl`` places and routes it on
-the top (variant ``patch``), keeping the H-tree the only clock tree on
+In the routed top the counter's held flag (net ``step_pending``) reaches
+the top registers at two gates only, ``u_regs/_1460_`` and
+``u_regs/_2663_``, the status read and the refusal of step writes. The patch
+is therefore written by hand (``eco/time_status_edits.tcl``): one
+``sg13g2_or3_1`` of ``step_request``, ``step_pending`` and ``step_applied``
+drives both pins. ``make repair-patch`` applies the edits to the routed
+netlist (``scripts/edits_netlist.tcl``) and simulates it against the top
+synthesized from the patched source with ``scripts/eco_patch.py
+--expect-equal``: 5,212 of 5,212 sinks equal under five seeds, where the
+unedited netlist fails on ``u_regs/step_request:D``. Sign-off's equivalence
+proof decides. ``flow/scripts/patch.tcl`` places and routes the gate on
+release 1.2's top (variant ``patch``) with three buffers that keep its loads
+off the existing drivers, keeping the H-tree the only clock tree on
 TopMetal1 as the ECO round does, and the top's own ECO round follows.
+
+A first patch copied the changed cones from the new synthesis, as release
+1.2 did in the partition (trial t1 below). It added 189 cells and removed
+170, and in the crowded crossing of the arm and the spine the incremental
+global route took some of its nets round the die's edge.
 
 SRAM clock
 ----------
@@ -122,3 +133,34 @@ that layout, to try the stage before release 1.2's partition was built.
        The round's own extraction after it: setup +0.684 ns (slow), hold
        -0.009 ns (slow) and +0.013 ns (fast), so the round now repairs hold
        to a margin of 0.05 ns.
+
+Trials t1 and t2 patched the top of run clean-5's build (release 1.1's after
+its ECO round, which is release 1.2's), timed with release 1.1's partition
+views, since release 1.3's were not yet built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Trial
+     - Change
+     - Result
+   * - t1
+     - Patch from ``scripts/eco_patch.py``: 189 logic cells added, 170
+       removed, 139 isolation buffers, 675 nets rerouted. Routed with 0 DRC
+       violations.
+     - Sign-off's extraction: setup -15.541 ns at the slow corner, through
+       ``eco_time_inv_4`` (0.868 pF) and ``eco_time_cell_70`` (1.110 pF into
+       one load). ``eco_time_net_3`` joins cells 100 um apart and was routed
+       east to the die's edge at x = 3,091 um, south to y = 39 um and back.
+       The ECO round stopped at -11.475 ns (RSZ-0075, RSZ-0062).
+   * - t2
+     - Edits by hand: one ``sg13g2_or3_1``, two pins moved, three isolation
+       buffers, 11 nets rerouted. ECO round with the clocks' offset, setup
+       margin 0.2 ns, hold margin 0.
+     - Patch routed with 0 DRC violations. Sign-off's extraction of the
+       patch: setup +0.357 ns (slow), hold -0.043 ns (fast, with the offset,
+       3 endpoints). The round put in 2 hold buffers and routed with 0 DRC
+       and 0 antenna violations; its own extraction after it read setup
+       +0.402 ns and hold +0.008 ns, so the top's round now repairs hold to
+       0.05 ns.
