@@ -409,10 +409,11 @@ ahead of ``clk_core`` until the mean arrival at the top's clk registers meets
 the partitions' mean insertion, which it measures on the routed partition
 (``FHLT_PORT_ODB`` and ``FHLT_PORT_SPEF``). A second chain below the aclk
 root brings the aclk registers to the clk sinks that they talk to. Inside a
-partition the tree starts at its ``clk`` pin, with the SRAM clock pins taken
-off early.
+partition the tree starts at its ``clk`` pin. In releases 1.1 and 1.2 the
+SRAM clock pins hang from the pin itself; in release 1.3 they hang from the
+register tree, 0.2 ns ahead of the registers' mean.
 
-.. list-table:: Clock insertion, run clean-4 (scripts/tap_report.tcl)
+.. list-table:: Clock insertion of releases 1.1 and 1.2, run clean-5's rebuild of release 1.1 (scripts/tap_report.tcl)
    :header-rows: 1
    :widths: 46 14 14 14
 
@@ -424,22 +425,26 @@ off early.
      - 150 ps
      - 14 ps
      - 10 ps
-   * - Insertion, latest late arrival at any register
+   * - Insertion, latest late arrival at any sink
      - 4.6 ns
      - 3.048 ns
      - 1.374 ns
    * - Skew within a partition
      - 0.5 ns
-     - 0.271 ns
-     - 0.146 ns
+     - 1.511 ns, not met
+     - 0.712 ns, not met
    * - Skew flat
      - 0.8 ns
-     - 0.346 ns
-     - 0.160 ns
-   * - Mean arrival, partition flip-flops
+     - 1.587 ns, not met
+     - 0.722 ns
+   * - Mean arrival, partition sinks
      -
-     - 2.710 to 2.724 ns
-     - 1.220 to 1.231 ns
+     - 2.709 to 2.723 ns
+     - 1.220 to 1.230 ns
+   * - Arrival, SRAM clock pins
+     -
+     - 1.316 to 1.331 ns
+     - 0.587 to 0.597 ns
    * - Mean arrival, top clk registers
      -
      - 2.858 ns
@@ -449,12 +454,18 @@ off early.
      - 2.754 ns
      - 1.157 ns
 
-The top's clk registers are clocked about 0.14 ns later than the mean of the
-partitions at the slow corner and 0.01 ns at the fast one. The tap report
-times each level at each corner in an openroad session of its own, adds a
-partition flip-flop's latency inside the partition to its tap's arrival, and
-leaves the SRAM clock pins out. A register's arrival is the midpoint of its
-early and late arrivals. The report of run clean-4 in full::
+The skew targets are not met in releases 1.1 and 1.2. The partition clocks
+its SRAM clock pins from one buffer on its clock port's net, about 1.4 ns
+ahead of its flip-flops at the slow corner, and an earlier version of the
+report left those pins out. Release 1.3 moves that buffer onto the register
+tree (release 1.3 record). On the flip-flops alone the skew within a
+partition is 0.271 ns and flat 0.346 ns (slow, run clean-4). The top's clk registers are
+clocked about 0.14 ns later than the mean of the partitions at the slow
+corner and 0.01 ns at the fast one. The tap report times each level at each
+corner in an openroad session of its own, adds a sink's latency inside the
+partition to its tap's arrival, and counts the SRAM clock pins among the
+sinks. A sink's arrival is the midpoint of its early and late arrivals. The
+report in full::
 
    Clock taps at slow (ns)
      pin                 late     early    middle
@@ -463,16 +474,19 @@ early and late arrivals. The report of run clean-4 in full::
      u_port2            1.192     1.079     1.136
      u_port3            1.207     1.092     1.150
      spread                 -         -     0.014
-   Register insertion at slow (ns)
-     group          registers       min      mean       max      skew latest late
+   Sink insertion at slow (ns)
+     group              sinks       min      mean       max      skew latest late
      top clk             1438     2.692     2.858     2.903     0.211     3.048
      top aclk              99     2.747     2.754     2.759     0.012     2.897
-     u_port0             5332     2.566     2.720     2.837     0.271     2.979
-     u_port1             5332     2.560     2.714     2.831     0.271     2.973
-     u_port2             5332     2.556     2.710     2.827     0.271     2.969
-     u_port3             5332     2.571     2.724     2.842     0.271     2.984
-     flat                   -     2.556         -     2.903     0.346     3.048
-
+     u_port0             5336     1.326     2.719     2.837     1.511     2.979
+       SRAM clocks          4     1.326     1.326     1.327         -     1.393
+     u_port1             5336     1.320     2.713     2.831     1.511     2.973
+       SRAM clocks          4     1.320     1.320     1.321         -     1.387
+     u_port2             5336     1.316     2.709     2.827     1.511     2.969
+       SRAM clocks          4     1.316     1.316     1.317         -     1.382
+     u_port3             5336     1.330     2.723     2.842     1.511     2.984
+       SRAM clocks          4     1.330     1.331     1.331         -     1.398
+     flat                   -     1.316         -     2.903     1.587     3.048
 
    Clock taps at fast (ns)
      pin                 late     early    middle
@@ -481,17 +495,30 @@ early and late arrivals. The report of run clean-4 in full::
      u_port2            0.515     0.466     0.491
      u_port3            0.526     0.476     0.501
      spread                 -         -     0.010
-   Register insertion at fast (ns)
-     group          registers       min      mean       max      skew latest late
+   Sink insertion at fast (ns)
+     group              sinks       min      mean       max      skew latest late
      top clk             1438     1.148     1.231     1.271     0.122     1.334
      top aclk              99     1.150     1.157     1.162     0.012     1.221
-     u_port0             5332     1.161     1.229     1.307     0.146     1.373
-     u_port1             5332     1.153     1.222     1.300     0.146     1.365
-     u_port2             5332     1.152     1.220     1.298     0.146     1.363
-     u_port3             5332     1.162     1.231     1.309     0.146     1.374
-     flat                   -     1.148         -     1.309     0.160     1.374
+     u_port0             5336     0.595     1.229     1.307     0.712     1.373
+       SRAM clocks          4     0.595     0.596     0.596         -     0.626
+     u_port1             5336     0.588     1.221     1.300     0.712     1.365
+       SRAM clocks          4     0.588     0.588     0.588         -     0.618
+     u_port2             5336     0.587     1.220     1.298     0.712     1.363
+       SRAM clocks          4     0.587     0.587     0.587         -     0.616
+     u_port3             5336     0.597     1.230     1.309     0.712     1.374
+       SRAM clocks          4     0.597     0.597     0.597         -     0.627
+     flat                   -     0.587         -     1.309     0.722     1.374
 
-   PASS taps within 0.15 ns, insertion within 4.6 ns, skew within 0.5 ns in a partition and 0.8 ns flat
+   FAIL slow: skew in u_port0 1.511 ns over the limit of 0.500 ns
+   FAIL slow: skew in u_port1 1.511 ns over the limit of 0.500 ns
+   FAIL slow: skew in u_port2 1.511 ns over the limit of 0.500 ns
+   FAIL slow: skew in u_port3 1.511 ns over the limit of 0.500 ns
+   FAIL slow: flat skew 1.587 ns over the limit of 0.800 ns
+   FAIL fast: skew in u_port0 0.712 ns over the limit of 0.500 ns
+   FAIL fast: skew in u_port1 0.712 ns over the limit of 0.500 ns
+   FAIL fast: skew in u_port2 0.712 ns over the limit of 0.500 ns
+   FAIL fast: skew in u_port3 0.712 ns over the limit of 0.500 ns
+
 
 It runs from the project root on the top after its ECO round and the SPEF
 of each level's extraction by sign-off::

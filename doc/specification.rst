@@ -535,8 +535,10 @@ symmetric, the four tap arrivals are meant to lie within 150 ps of each other
 at both corners.
 
 Each partition builds its own tree from its clock pin with a fanout of at most
-8 (the Liberty limit), and the SRAM clock pins are taken off early so that the
-read path gains time. The top's own registers hang from the spine centre with
+8 (the Liberty limit). The SRAM clock pins hang from that tree about 0.2 ns
+ahead of the registers' mean, which gives the read path (6.95 ns from the
+clock to ``A_DOUT`` at the slow corner) a little time and keeps the skew
+within the partition under 0.5 ns. The top's own registers hang from the spine centre with
 their insertion matched to the mean insertion of the partitions' registers,
 because port budgets count from the mean arrival at the top's registers while
 most port paths start or end in a partition. The ``aclk`` tree is balanced to

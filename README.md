@@ -44,7 +44,7 @@ are in the release records and the [run table](runs/runs.rst).
 | Partition utilization at the floorplan | 54% | 54.0% | streams4 (ec75618) |
 | H-tree tap spread / layers (arm TopMetal1, spine Metal5) | 150 ps / 90% of a net | 14 ps slow, 10 ps fast / arm 98.3 to 99.7%, spine 96.2 to 100% | clean-4 |
 | Top registers against the partitions' mean insertion | 50 ps, or the offset with most margin on the worst class | clk 0.141 ns slow, 0.006 ns fast, aclk 0.037 ns slow | clean-4 |
-| Clock insertion / skew in a partition / skew flat | 4.6 / 0.5 / 0.8 ns | 3.048 / 0.271 / 0.346 ns slow, 1.374 / 0.146 / 0.160 ns fast | clean-4 |
+| Clock insertion / skew in a partition / skew flat, every sink | 4.6 / 0.5 / 0.8 ns | 3.048 / 1.511 / 1.587 ns slow, 1.374 / 0.712 / 0.722 ns fast: skew not met (SRAM clock pins, `signoff/pending`) | clean-5 (release 1.1 rebuilt, revision 6393ffb), tap report of revision 00a2cd5 |
 | Hold buffers | under 8% of cell area | partition 0.31%, top 0.99% | clean-4 |
 | Static IR drop, partition / top grid | 1.5% / 1.0% | 0.061% / 0.373% (4.47 mV) | clean-4 |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | clean-4 |
