@@ -375,6 +375,14 @@ In ``pair``, 16 of the 48 sequences were moved, and every one of the 48 read
 the sum of its count. In ``pair_off``, 8 of the 36 sequences were moved and 25
 took COUNT and SUM from different updates.
 
+The table is of release 1.2's source. On release 1.3's (the time-of-day
+repair on top of it), the landing checks of revision a96b1b2 gave all
+twelve runs passing at both levels, coverage of lines 98.64 % and 100 % and
+of branches 97.84 % and 99.34 % (top and partition), and mutants 30 of 30
+(control 20 of 20) and 29 of 30 (control 19 of 20). The same bench on
+release 1.2's RTL fails ``time`` in the held-step sequence, with four errors
+at the first cycle past the guard.
+
 For release 1.1 and its ten runs, the full sign-off runs of both levels in
 run clean-1 gave lines 98.61 % and 100 %, branches 97.80 % and 99.32 %, and
 mutants 30 of 30 and 29 of 30. Since the RTL freeze, ``make test`` runs the
