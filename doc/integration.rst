@@ -26,6 +26,20 @@ in a folder of their own, ``views/release_1_1`` and ``views/release_1_2``,
 and ``make pair-views`` builds release 1.2's in ``build/views_pair``. The
 register change is in the interface specification, section Port registers.
 Release 1.2's own sign-off, ECO and trials are in its run record, Release 1.2: the statistics-pair ECO.
+Release 1.2 is not signed off, because the clean run did not repeat the
+development build that wrote its views.
+
+Release 1.3
+-----------
+
+Release 1.3 is an ECO on release 1.2's routed levels and is in development.
+In the top, one gate makes STEP_PENDING of the time-of-day status (interface
+specification, Top registers). In the partition, the SRAM clock buffer moves
+onto the register tree (section Clocking). The partition's pins, LEF and
+outline and the top's floorplan stay as they are, and the sign-off modes of
+the top allow an offset between the two clock pins (section Clocking).
+``make repair-views`` builds its views in ``build/views_repair``. Its ECO,
+trials and status are in its run record, Release 1.3.
 
 Outline
 -------

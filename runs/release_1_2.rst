@@ -24,13 +24,15 @@ configurations, ``signoff/fhlt_port_pair.toml`` and
 Status
 ------
 
-This record is of the development build (trials e1 to e16 below, on a copy
-of run clean-4's build). Release 1.2 is not signed off: the clean run
-(``make signoff`` in a fresh clone beside the locked limits) and the
-``--release`` runs have not been made. On the development build, trial e16
-(the flow scripts of revision 9ab9d76) passes the partition's full sign-off,
-the top's sign-off without its DRC check, every own check, and both
-``--release`` runs (SIGNOFF PASS at both levels, the top's DRC among them). Figures below name their trial.
+Release 1.2 is not signed off. On the development build (trials e1 to e16
+below, on a copy of run clean-4's build), trial e16 (the flow scripts of
+revision 9ab9d76) passes the partition's full sign-off, the top's sign-off
+without its DRC check, every own check, and both ``--release`` runs (SIGNOFF
+PASS at both levels, the top's DRC among them). The clean run clean-5 did
+not repeat it: its partition misses setup by 0.256 ns and its views differ
+from the committed ones (section Run clean-5). Figures below name their
+trial or run. The skew figures of this record leave the SRAM clock pins
+out; with them the skew targets are not met (integration notes, Clocking).
 
 How the patch is made
 ---------------------
@@ -312,7 +314,7 @@ release 1.2 configurations. Its figures against release 1.1 (run clean-4):
    * - Flat setup / hold, full parasitics, func and shift (``make flat-timing``)
      - +0.357 / +0.062 ns, +3.131 / +0.062 ns
      - +0.287 / +0.050 ns, +3.131 / +0.050 ns
-   * - Skew in a partition, slow / fast corner (``make tap-report``; 0.5 ns)
+   * - Skew in a partition, flip-flops only, slow / fast corner (``make tap-report`` of revision 6393ffb; 0.5 ns)
      - 0.271 / 0.146 ns
      - 0.332 / 0.169 ns
    * - Partition port skew, latest against the mean, slow corner (``clocks``; 0.5 ns)
@@ -380,12 +382,31 @@ builder; and the ECO rounds' own timing read about 0.42 ns more setup than
 sign-off did (trials e11 and e14), which the second round's margin of 0.6 ns
 covers without a model of its cause.
 
-Still to be made: ``make signoff RUN_NAME=clean-5`` in a fresh clone beside
-the locked limits with an empty ``build/`` (about four hours here: release
-1.1's partition, the patch and its two rounds, the views, and the top's
-DRC), then ``signoff run signoff/fhlt_port_pair.toml --release --out
-build/signoff/fhlt_port_pair_release`` and the same for
-``signoff/fhlt_core_pair.toml`` on that build; the release runs above read
-the development build. The recorded figures come from trial e16's
-development build, and the clean run repeats them within 2% or records them
-again with ``RECORD=--record``, with the reason.
+Run clean-5
+-----------
+
+Run clean-5 (``make signoff RUN_NAME=clean-5`` at revision 6393ffb, in a
+fresh clone beside the locked limits, with an empty ``build/``) rebuilt
+release 1.1 equal to its record (``sha256sum --check``, every layout OK) and
+then made the statistics-pair ECO again. The partition it made is not trial
+e16's, and its sign-off failed::
+
+   FAIL  rebuilt      1 of 5 items passed, 2 s
+           fail views/release_1_2/fhlt_port/fhlt_port_slow.lib: 122 entries differ from build/views_pair/fhlt_port/fhlt_port_slow.lib: fhlt_port/cap_in_valid/timing/rise_constraint/values (-0.04019 against -0.04111), ...
+   FAIL  slack        41 of 42 items passed, 181 s
+           fail setup/func/slow_1p08V_125C: -0.2559 ns (at least 0), u_stats/request_addr[0]$_DFFE_PN0P_/Q to u_stats/sum_latch[18]$_DFFE_PN0P_/D; 24 of 10929 endpoints miss, by 4.148 ns in all
+
+Every other check that ran passed, ``frozen``, ``equiv``, ``bench``,
+``gatesim``, ``mutants``, ``routing`` and ``lvs`` among them; the run was
+stopped during the partition's ``drc``, before the top's sign-off, since
+the release could no longer pass. The patch added 1,117 cells and removed
+143, and the second round saw -0.807 ns on sign-off's extraction, was kept
+from 18 of its resizes by frozen neighbours, and read +0.177 ns on its own
+extraction afterwards, 0.43 ns more than sign-off then read. Trial e16's
+record has 1,158 cells added in all and 17 resized, so the two builds parted
+at or before the patch; the cause was not found in this session. Release
+1.2 is therefore not signed off, and its committed views and recorded
+figures are trial e16's, which the clean flow does not repeat.
+
+Release 1.3 starts from release 1.2's routed partition as the flow builds
+it, and its own ECO round repairs this path (release 1.3 record).
