@@ -351,17 +351,17 @@ Clocking
 The rising edges of ``clk`` and ``s_axi_aclk`` must meet at the pins within
 0.2 ns of each other, either way. Data passes between the two clocks into 95
 flip-flops (45 on aclk, 50 on clk) as ordinary one-period paths without a
-synchronizer (the slave's
-request into the bridge, and the bridge's busy, acknowledge and response back
-into the slave), and the hand-off models hold no arc between the two clock
-pins, so a chip that times the core from its models does not see them. The
-sign-off modes time these paths with the offset as inter-clock uncertainty
-(setup 0.45 ns and hold 0.25 ns, the clock uncertainty plus 0.2 ns), so every
-figure of sign-off and of flat timing includes it. Hold sets the bound. With
-no offset, the paths from clk to aclk had +0.100 ns of hold at the fast corner
-in release 1.2 and those from aclk to clk +0.204 ns, against more than 5 ns
-of setup, and the top's ECO round of release 1.3 repairs hold on them against
-the 0.2 ns.
+synchronizer: the slave's request into the bridge, and the bridge's busy,
+acknowledge and response back into the slave. The hand-off models hold no
+arc between the two clock pins, so a chip that times the core from its
+models does not see these paths. The sign-off modes time them with the
+offset as inter-clock uncertainty (setup 0.45 ns and hold 0.25 ns, the clock
+uncertainty plus 0.2 ns), so every figure of sign-off and of flat timing
+includes it. Hold sets the bound, since the paths have more than 5 ns of
+setup. On release 1.2's top the offset leaves -0.043 ns of hold at three of
+them at the fast corner (sign-off's extraction, release 1.3 trial t2), and
+the top's ECO round of release 1.3 repairs them against it. Releases 1.1
+and 1.2 allow at most 0.157 ns.
 
 The H-tree is put in by ``flow/scripts/htree.tcl``, the flow's
 ``PRE_CTS_TCL``. It finds the partitions by query, as the instances whose

@@ -19,11 +19,15 @@ partition is in [runs/fhlt_port_routed.png](runs/fhlt_port_routed.png).
 
 Release 1.1 is signed off. Run clean-4 (`make signoff` in a fresh clone
 beside the locked limits) gave SIGNOFF PASS at both levels and passed every
-own check. Release 1.2, the statistics-pair change made as an ECO on release
-1.1's routed partition, is not signed off: on the development build (trial
-e16) the partition passes every sign-off check and the top every check but
-DRC; its clean run and release runs are still to be made (release 1.2 record).
-The table gives release 1.1.
+own check of its revision; that revision's tap report left the SRAM clock
+pins out, and with them the skew targets are not met (table below). Release
+1.2, the statistics-pair change made as an ECO on release 1.1's routed
+partition, is not signed off: its clean run clean-5 did not repeat the
+development build, and its partition misses setup by 0.256 ns (release 1.2
+record). Release 1.3, ECOs on release 1.2's routed levels for the
+time-of-day status, the SRAM clock and the offset between the two clock
+pins, is in development and has not been built end to end (release 1.3
+record). The table gives release 1.1.
 
 ## Targets and results
 
@@ -88,35 +92,43 @@ KLayout, with the IHP SG13G2 kit under `PDK_ROOT`. The test command, which
     make test
 
 It runs the lock, design, bench, mutant and coverage checks of both levels
-of release 1.2 (on the patched copy of the RTL), release 1.1's partition flow
+of release 1.3 (on the patched copy of the RTL), release 1.1's partition flow
 through detailed placement with its gate on macros and supplies, the
 floorplan and scan check and the early sign-off.
 
-    make signoff RUN_NAME=clean-5
+    make signoff RUN_NAME=clean-6
 
 rebuilds release 1.1 from `rtl/` and checks its layouts against
-`runs/release_1_1_layouts.sha256`, applies the statistics-pair ECO
-(`eco/stats_pair.patch` on a copy of the RTL and bench, the patch on the
-routed partition and two ECO rounds), writes release 1.2's views, signs off
-both levels of release 1.2 and runs the own checks. It is not part of CI.
-`RECORD=--record` writes the figures into `runs/signoff.csv`. `make
-pair-views` writes release 1.2's hand-off views (release 1.1's stay in
-`views/release_1_1`) and `make model-timing` compares their models with flat
-timing. After a change of the top, run `make port-context` and `make
-views` and commit both (integration notes, Timing models against flat
-timing).
+`runs/release_1_1_layouts.sha256`, applies release 1.2's statistics-pair
+ECO (`eco/stats_pair.patch` on a copy of the RTL and bench, the patch on the
+routed partition and two ECO rounds) and release 1.3's ECOs
+(`eco/time_status.patch` on that copy, `eco/time_status_edits.tcl` on the
+routed top, the SRAM clock move on the routed partition, an ECO round at
+each level), writes release 1.3's views, signs off both levels of release
+1.3 and runs the own checks. It is not part of CI. `RECORD=--record` writes
+the figures into `runs/signoff.csv`. `make repair-views` writes release 1.3's
+hand-off views (release 1.1's and 1.2's stay in `views/release_1_1` and
+`views/release_1_2`) and `make model-timing` compares their models with flat
+timing. After a change of the top, run `make port-context` and `make views`
+and commit both (integration notes, Timing models against flat timing).
+Release 1.2's own sign-off configurations, `signoff/fhlt_port_pair.toml`
+and `signoff/fhlt_core_pair.toml`, stay in the tree outside the build and
+CI; they run at revision 6393ffb (`make signoff` there).
 
 ## Open items
 
-Release 1.2 is not signed off. On the development build, trial e16 (the
-flow scripts of revision 9ab9d76) passes the partition's full sign-off
-(setup +0.287 ns, hold +0.033 ns, `frozen` and `equiv`) and the top's
-sign-off without its DRC check (+0.357 / +0.085 ns, `frozen` on release
-1.1's top), flat timing (+0.287 / +0.050 ns), every own check and both
-`--release` runs (SIGNOFF PASS at both levels); the committed release 1.2
-views and recorded figures are its own. A release needs these runs on a
-clean run's build, which has not been made (release 1.2 record, What
-stands).
+- Skew over every clock sink is not met in releases 1.1 and 1.2: 1.511 ns
+  within a partition and 1.587 ns flat at the slow corner, against 0.5 and
+  0.8 ns, because the partition clocks its SRAMs about 1.4 ns ahead of its
+  flip-flops (`signoff/pending`, integration notes, Clocking). Release 1.3
+  moves the SRAM clock onto the register tree.
+- Release 1.2 is not signed off: run clean-5 did not repeat trial e16, its
+  partition misses setup by 0.256 ns into `u_stats/sum_latch[18]` and its
+  views differ from the committed ones. The cause was not found (release 1.2
+  record, Run clean-5).
+- Release 1.3 is not signed off and `make signoff` at this revision has not
+  been run end to end. Trials on run clean-5's build moved the SRAM clock
+  and patched the top (release 1.3 record, Trials).
 
 Nothing is waived in release 1.1, and these weaknesses fail no check. The
 release 1.1 record gives each in full.
@@ -143,4 +155,5 @@ release 1.1 record gives each in full.
 
 - Release 1.0, revision 12575fb, run clean-3: [runs/release_1_0.rst](runs/release_1_0.rst).
 - Release 1.1, revision 8b1df39, run clean-4: [runs/release_1_1.rst](runs/release_1_1.rst).
-- Release 1.2, the statistics-pair change as an ECO on release 1.1's routed partition, not yet signed off (development build, trial e16): [runs/release_1_2.rst](runs/release_1_2.rst).
+- Release 1.2, the statistics-pair change as an ECO on release 1.1's routed partition, not signed off (run clean-5 failed): [runs/release_1_2.rst](runs/release_1_2.rst).
+- Release 1.3, the time-of-day status, SRAM clock and clock offset as ECOs on release 1.2, in development: [runs/release_1_3.rst](runs/release_1_3.rst).
