@@ -164,3 +164,41 @@ views, since release 1.3's were not yet built.
        and 0 antenna violations; its own extraction after it read setup
        +0.402 ns and hold +0.008 ns, so the top's round now repairs hold to
        0.05 ns.
+
+Trial r3 made release 1.3's partition with the flow of revision 85cac9b on
+release 1.2's partition as run clean-5 built it (which misses setup by
+0.256 ns in sign-off, release 1.2 record, Run clean-5), by the recipe of
+``make repair-port`` run by hand at 6 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Trial
+     - Step
+     - Result
+   * - r3
+     - SRAM clock move
+     - Registers' late mean 2.098 ns. Tap ``clknet_5_4_0_clk_regs`` at
+       1.791 ns, 242 um from the buffer, SRAM clock pins expected at
+       1.922 ns against 1.898 ns. Routed with 0 DRC violations.
+   * - r3
+     - ECO round on sign-off's extraction of the move, setup margin 0.3 ns,
+       hold margin 0.05 ns
+     - Before: setup -0.259 ns (slow, into ``u_stats/sum_latch[18]``, as in
+       release 1.2), hold -0.453 ns (slow) and -0.210 ns (fast) at 112
+       endpoints, the SRAMs' ``B_DIN`` inputs among them. The round resized
+       3 cells and put in 117 hold buffers, 0 DRC and 0 antenna violations;
+       its own extraction after it read +0.610 / +0.090 ns (slow) and
+       +2.405 / +0.041 ns (fast).
+   * - r3
+     - Sign-off ``--only slack,clocks`` on the round's layout
+     - PASS: setup +0.315 ns, hold +0.032 ns, every clock check.
+   * - r3
+     - ``scripts/tap_report.tcl`` with the partition's release 1.3 layout
+       and views, and trial t2's patched top (its clock tree is release
+       1.2's)
+     - PASS. Skew within a partition 0.338 ns (slow) and 0.169 ns (fast),
+       flat 0.352 and 0.181 ns, insertion 3.048 and 1.396 ns. The SRAM
+       clock pins arrive at 2.601 to 2.615 ns against the partition's sinks'
+       mean of 2.706 to 2.719 ns (slow).
