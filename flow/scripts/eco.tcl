@@ -257,7 +257,20 @@ if {$repair_setup} {
 }
 if {$repair_hold} {
   note [format "repair_timing -hold, worst hold %.3f ns against a margin of %s ns" $hold_slack $hold_margin]
+  # The hold repair legalizes its buffers itself (DPL-0005), and in trial r3
+  # of release 1.3 it moved 34 frozen cells by a row or a few sites, so
+  # under a frozen placement the start's cells are locked while it runs.
+  set held {}
+  if {[env_var_exists_and_non_empty ECO_KEEP_PLACEMENT]} {
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+  }
   repair_timing -hold -hold_margin $hold_margin -verbose
+  foreach inst $held { $inst setPlacementStatus PLACED }
 }
 if {$repair_antenna} {
   note "repair_antennas for $antenna_nets nets"
