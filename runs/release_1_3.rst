@@ -22,6 +22,30 @@ Release 1.3 is signed off by ``signoff/fhlt_port_repair.toml`` and
 ``signoff/fhlt_core_repair.toml``, against the same locked limits, each with
 a ``[frozen]`` table whose start is release 1.2's layout.
 
+Status
+------
+
+Release 1.3 is not signed off and has not been built end to end by ``make
+signoff``. Trials on run clean-5's build show each part working, and one
+miss stands (trial r4): with the partition's placement held, its ECO round
+cannot mend the setup path that release 1.2's clean build leaves
+(-0.252 ns into ``u_stats/sum_latch[18]``).
+
+- Partition, trial r3: sign-off passes 30 checks, ``drc``, ``lvs``,
+  ``equiv``, ``gatesim``, ``mutants`` and ``ir`` among them (setup
+  +0.315 ns, hold +0.032 ns), and fails ``frozen`` (34 cells moved by the
+  hold repair) and ``record`` (no recorded row yet). Trial r4, with the
+  frozen cells locked during the hold repair, passes ``frozen`` and misses
+  setup by 0.252 ns.
+- Top, trial t3 (the one-gate patch and its round, with r3's partition
+  views): sign-off passes ``frozen``, ``equiv``, ``slack`` (+0.358 /
+  +0.052 ns, with the clocks' offset), ``clocks``, ``crossings``,
+  ``electrical``, ``sdc``, ``constrained`` and ``exceptions``; the other
+  checks were not run.
+- Flat timing of t3 with r3's partition passes (func +0.338 / +0.032 ns),
+  and the tap report with every sink passes (skew 0.338 ns in a partition
+  and 0.352 ns flat at the slow corner).
+
 Time-of-day status
 ------------------
 
@@ -202,3 +226,58 @@ release 1.2's partition as run clean-5 built it (which misses setup by
        flat 0.352 and 0.181 ns, insertion 3.048 and 1.396 ns. The SRAM
        clock pins arrive at 2.601 to 2.615 ns against the partition's sinks'
        mean of 2.706 to 2.719 ns (slow).
+   * - r3
+     - Full sign-off of the partition (``signoff/fhlt_port_repair.toml``),
+       views of r3 in the worktree's ``views/release_1_3``
+     - 30 passed (``drc`` 2,121 s, ``lvs``, ``equiv``, ``gatesim``,
+       ``mutants``, ``ir``, ``clocks``, ``rebuilt``), 2 failed: ``frozen``
+       (placement: 34 changes, e.g. ``place12634`` from 624.96 370.44 MX to
+       624.96 366.66 R0) and ``record`` (no row in ``runs/signoff.csv``).
+       The hold repair legalizes its own buffers (DPL-0005) before the round
+       locked the frozen cells, so the round now locks them while it runs.
+   * - r4
+     - r3's round again, the frozen cells locked during the hold repair
+     - 117 hold buffers, 0 cells moved, 0 DRC violations. Two resizes that
+       had mended the setup path (``u_stats/request_addr[1]$_DFFE_PN0P_``
+       and ``fanout13955``) would now overlap frozen cells and were undone.
+       Sign-off ``--only frozen,slack``: ``frozen`` passes, setup
+       -0.252 ns (slow) into ``u_stats/sum_latch[18]``, 24 endpoints, as in
+       release 1.2's clean build; hold +0.042 ns.
+
+Trial t3 is the top's release 1.3 round on trial t2's patch, with r3's
+partition views (``make repair-core`` by hand), and its views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Trial
+     - Step
+     - Result
+   * - t3
+     - ECO round with the clocks' offset, setup margin 0.2 ns, hold margin
+       0.05 ns
+     - Before: setup -0.235 ns (slow, into ``u_port1/rst_n``, with r3's
+       models), hold -0.043 ns (fast). 1 cell resized, 24 hold buffers, 0
+       cells moved, 0 DRC violations; own extraction after: +0.383 /
+       +0.060 ns.
+   * - t3
+     - Sign-off ``--only frozen,equiv,slack,clocks,crossings,electrical,sdc,constrained,exceptions``
+     - All 9 pass. Setup +0.358 ns, hold +0.052 ns (fast); shift +3.131 /
+       +0.052 ns. ``frozen``: 28 cells added, 0 removed, 1 resized, 0
+       moved, 119 nets rerouted. Port skew 0.006 ns (aclk) and 0.015 ns
+       (clk), clock slew 58 ps.
+   * - t3
+     - ``make flat-timing`` with r3's partition
+     - PASS. func +0.338 / +0.032 ns (slow setup, fast hold), the worst
+       hold at an SRAM ``B_DIN`` pin; hold by class at the fast corner:
+       scan +0.054, tx_input +0.166, rx_input +0.235, station +0.127,
+       time_bus +0.227, port_link +0.248, other +0.032 ns.
+
+Still to be made: the setup path into ``u_stats/sum_latch[18]`` under the
+partition's frozen placement (by buffering rather than resizing, or in
+release 1.2's own rounds, whose clean build leaves it), then ``make signoff
+RUN_NAME=clean-6`` in a fresh clone beside the locked limits, the figures
+recorded with ``RECORD=--record``, release 1.3's views committed from that
+build into ``views/release_1_3``, the ``--release`` runs, and the README's
+table on that run.

@@ -425,6 +425,38 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 669,797
+   * - clean-5 (make signoff at 6393ffb, fresh clone; release 1.1 rebuilt equal to its record, release 1.2's ECO again; stopped in the partition's drc)
+     - sign-off of fhlt_port_pair
+     - sign-off -0.256
+     - sign-off -4.148
+     - 
+     - 0
+     - 0
+     - 
+   * - fhlt_port_repair r3 (release 1.3: SRAM clock on the tree, round with 117 hold buffers, on clean-5's release 1.2 partition)
+     - sign-off (frozen fails: 34 cells moved)
+     - sign-off +0.315
+     - 0
+     - sign-off +0.032
+     - 0
+     - 0
+     - 671,740
+   * - fhlt_port_repair r4 (r3 with the frozen cells locked during the hold repair)
+     - sign-off slack, frozen
+     - sign-off -0.252
+     - sign-off -4.035
+     - sign-off +0.042
+     - 0
+     - 0
+     - 
+   * - fhlt_core_repair t3 (release 1.3 top: one gate by hand, round with the clocks' offset; r3's partition views)
+     - sign-off, 9 groups
+     - sign-off +0.358
+     - 0
+     - sign-off +0.052
+     - 0
+     - 0
+     - 
 
 From the clock tree on, the figures come from a session of our own on the
 stage's database with both corners loaded, with placement or global-route

@@ -127,8 +127,13 @@ CI; they run at revision 6393ffb (`make signoff` there).
   views differ from the committed ones. The cause was not found (release 1.2
   record, Run clean-5).
 - Release 1.3 is not signed off and `make signoff` at this revision has not
-  been run end to end. Trials on run clean-5's build moved the SRAM clock
-  and patched the top (release 1.3 record, Trials).
+  been run end to end. On run clean-5's build the SRAM clock move and its
+  round met setup, hold and skew (0.338 ns in a partition, 0.352 ns flat)
+  but moved 34 frozen cells (trial r3); with the cells locked during the
+  hold repair the partition misses setup by 0.252 ns on release 1.2's path
+  into `u_stats/sum_latch[18]` (trial r4). The top's one-gate patch passes
+  the sign-off checks that were run, with the clocks' offset (trial t3).
+  Release 1.3 record, Status.
 
 Nothing is waived in release 1.1, and these weaknesses fail no check. The
 release 1.1 record gives each in full.
