@@ -358,6 +358,11 @@ PORT_REPAIR_SETUP_MARGIN ?= 0.3
 # The round's own extraction after a trial of the move left -0.009 ns of hold
 # at the SRAM inputs (slow corner) where it had repaired to 0 (trial r2)
 PORT_REPAIR_HOLD_MARGIN ?= 0.05
+# The start's cells stay in place in the round's own legalization, but the
+# hold repair may move them to make room: with them locked as well, two
+# resizes on the path into u_stats/sum_latch[18] found no room and setup
+# missed by 0.252 ns (trial r4). The partition's sign-off keeps its pins and
+# outline, not its placement.
 repair-port: build/fhlt_port/repair/done
 
 build/fhlt_port/repair/done: build/fhlt_port/pair/done flow/scripts/sram_clock.tcl flow/scripts/eco.tcl scripts/antenna_strict.sh
@@ -369,7 +374,7 @@ build/fhlt_port/repair/done: build/fhlt_port/pair/done flow/scripts/sram_clock.t
 	-NUM_CORES=$(PORT_THREADS) scripts/antenna_strict.sh $(PORT_SRAM_CLOCK)/6_final.gds fhlt_port build/fhlt_port/repair/strict
 	signoff run signoff/fhlt_port_repair.toml --only parasitics -D variant=sram_clock --out build/signoff/fhlt_port_sram_clock
 	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=repair ECO_FROM=$(CURDIR)/$(PORT_SRAM_CLOCK) \
-	  ECO_KEEP_PLACEMENT=$(CURDIR)/build/fhlt_port/repair/frozen_cells.txt \
+	  ECO_KEEP_PLACEMENT=$(CURDIR)/build/fhlt_port/repair/frozen_cells.txt ECO_HOLD_MOVES=1 \
 	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_port_sram_clock/parasitics ECO_SETUP_MARGIN=$(PORT_REPAIR_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(PORT_REPAIR_HOLD_MARGIN) \
 	  ECO_ANTENNA_RDB=$(CURDIR)/build/fhlt_port/repair/strict/antenna_strict.lyrdb

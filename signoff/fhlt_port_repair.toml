@@ -18,8 +18,8 @@ gds = "build/fhlt_port/results/ihp-sg13g2/fhlt_port/$variant/6_final.gds"
 # from a net of the register tree, so the clock tree changes at that pin.
 [frozen]
 start = "build/fhlt_port/results/ihp-sg13g2/fhlt_port/pair/6_final.odb"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the SRAM clock buffer moves from the clock port's net to a net of the register tree, which changes the tree at one pin; the ECO round only adds and resizes cells"
+keep = ["pins", "pin_order", "outline"]
+reason = "the SRAM clock buffer moves from the clock port's net to a net of the register tree, which changes the tree at one pin; the ECO round adds and resizes cells, and its hold repair moves a few start cells to make room, so the partition keeps its pins, their order and its outline, which are what the top sees"
 
 [[mode]]
 name = "func"

@@ -259,9 +259,12 @@ if {$repair_hold} {
   note [format "repair_timing -hold, worst hold %.3f ns against a margin of %s ns" $hold_slack $hold_margin]
   # The hold repair legalizes its buffers itself (DPL-0005), and in trial r3
   # of release 1.3 it moved 34 frozen cells by a row or a few sites, so
-  # under a frozen placement the start's cells are locked while it runs.
+  # under a frozen placement the start's cells are locked while it runs,
+  # unless ECO_HOLD_MOVES is 1: a level whose sign-off keeps no placement
+  # lets that legalization make room for the round's resizes (trial r4).
   set held {}
-  if {[env_var_exists_and_non_empty ECO_KEEP_PLACEMENT]} {
+  if {[env_var_exists_and_non_empty ECO_KEEP_PLACEMENT]
+      && !([env_var_exists_and_non_empty ECO_HOLD_MOVES] && $::env(ECO_HOLD_MOVES) eq "1")} {
     foreach inst [$block getInsts] {
       if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
