@@ -26,10 +26,13 @@ Status
 ------
 
 Release 1.3 is not signed off and has not been built end to end by ``make
-signoff``. Trials on run clean-5's build show each part working, and one
-miss stands (trial r4): with the partition's placement held, its ECO round
-cannot mend the setup path that release 1.2's clean build leaves
-(-0.252 ns into ``u_stats/sum_latch[18]``).
+signoff``. Trials on run clean-5's build show each part working. With the
+partition's placement held, its ECO round cannot mend the setup path that
+release 1.2's clean build leaves (-0.252 ns into ``u_stats/sum_latch[18]``,
+trial r4), so the partition's ``[frozen]`` table keeps its pins, their order
+and its outline, which is what the top sees, and its hold repair may move
+start cells as in trial r3 (``ECO_HOLD_MOVES=1``). The top still keeps its
+placement.
 
 - Partition, trial r3: sign-off passes 30 checks, ``drc``, ``lvs``,
   ``equiv``, ``gatesim``, ``mutants`` and ``ir`` among them (setup
@@ -274,10 +277,7 @@ partition views (``make repair-core`` by hand), and its views.
        scan +0.054, tx_input +0.166, rx_input +0.235, station +0.127,
        time_bus +0.227, port_link +0.248, other +0.032 ns.
 
-Still to be made: the setup path into ``u_stats/sum_latch[18]`` under the
-partition's frozen placement (by buffering rather than resizing, or in
-release 1.2's own rounds, whose clean build leaves it), then ``make signoff
-RUN_NAME=clean-6`` in a fresh clone beside the locked limits, the figures
-recorded with ``RECORD=--record``, release 1.3's views committed from that
-build into ``views/release_1_3``, the ``--release`` runs, and the README's
-table on that run.
+Still to be made: ``make signoff`` in a fresh clone beside the locked
+limits with the figures recorded (``RECORD=--record``), release 1.3's views
+committed from that build into ``views/release_1_3``, a clean run that
+repeats them, the ``--release`` runs, and the README's table on that run.
