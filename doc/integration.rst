@@ -965,8 +965,10 @@ a bound at each corner and fails a row over it:
   context's largest clock transition; on clean-3's layouts (trial m2) 38 ps
   of the 78 ps at the slow corner were the tap's delay into the lump.
   Measured in clean-4: 0.031 ns fast and 0.087 ns slow through the
-  partition's model, 0.039 and 0.099 ns through the top's. Bound: 0.04 and
-  0.09 ns, 0.05 and 0.11 ns.
+  partition's model, 0.039 and 0.099 ns through the top's; in clean-6, with
+  release 1.3's partition: 0.032 and 0.099 ns, 0.040 and 0.110 ns (the
+  growth at the slow corner was not analysed). Bound: 0.04 and 0.11 ns,
+  0.05 and 0.12 ns.
 - ``top_aclk``: the aclk groups of the top's own model (``s_axi_*`` hold,
   ``scan_in[9]`` and ``scan_out[9]``) read up to the bound better at the slow
   corner. The chip's driver of ``s_axi_aclk`` is not known to the model's

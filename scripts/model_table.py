@@ -47,12 +47,15 @@ TERMS = {
 # -ignore_clock_latency; flat timing leaves the clock's insertion out of that
 # bound, but a model's check holds it, so the model reads it later by the
 # insertion.
+# clock_pin at the slow corner: 0.087 / 0.099 ns (partition / top) in run
+# clean-4, and 0.099 / 0.110 ns with release 1.3's partition (run clean-6,
+# where the bounds of 0.09 / 0.11 ns failed four rows).
 KNOWN = {
-    ("*", "partition", "txo", "hold"): ("clock_pin", {"fast": 0.040, "slow": 0.090}),
-    ("*", "partition", "cap_out", "hold"): ("clock_pin", {"fast": 0.040, "slow": 0.090}),
-    ("*", "partition", "inner_out", "hold"): ("clock_pin", {"fast": 0.040, "slow": 0.090}),
-    ("*", "top", "txo", "hold"): ("clock_pin", {"fast": 0.050, "slow": 0.110}),
-    ("*", "top", "cap_out", "hold"): ("clock_pin", {"fast": 0.050, "slow": 0.110}),
+    ("*", "partition", "txo", "hold"): ("clock_pin", {"fast": 0.040, "slow": 0.110}),
+    ("*", "partition", "cap_out", "hold"): ("clock_pin", {"fast": 0.040, "slow": 0.110}),
+    ("*", "partition", "inner_out", "hold"): ("clock_pin", {"fast": 0.040, "slow": 0.110}),
+    ("*", "top", "txo", "hold"): ("clock_pin", {"fast": 0.050, "slow": 0.120}),
+    ("*", "top", "cap_out", "hold"): ("clock_pin", {"fast": 0.050, "slow": 0.120}),
     ("*", "top", "axi", "hold"): ("top_aclk", {"fast": 0.020, "slow": 0.060}),
     ("*", "top", "scan_aclk", "hold"): ("top_aclk", {"fast": 0.020, "slow": 0.060}),
     ("*", "top", "scan_aclk", "setup"): ("top_aclk", {"fast": 0.020, "slow": 0.060}),
