@@ -468,11 +468,53 @@ register tree, 0.2 ns ahead of the registers' mean.
      - 2.754 ns
      - 1.157 ns
 
+.. list-table:: Clock insertion of release 1.3, run clean-6 (scripts/tap_report.tcl)
+   :header-rows: 1
+   :widths: 46 14 14 14
+
+   * - Figure
+     - Limit
+     - slow
+     - fast
+   * - Spread of the four tap arrivals
+     - 150 ps
+     - 13 ps
+     - 9 ps
+   * - Insertion, latest late arrival at any sink
+     - 4.6 ns
+     - 3.114 ns
+     - 1.447 ns
+   * - Skew within a partition
+     - 0.5 ns
+     - 0.344 ns
+     - 0.179 ns
+   * - Skew flat
+     - 0.8 ns
+     - 0.357 ns
+     - 0.230 ns
+   * - Mean arrival, partition sinks
+     -
+     - 2.769 to 2.782 ns
+     - 1.265 to 1.274 ns
+   * - Arrival, SRAM clock pins
+     -
+     - 2.670 to 2.684 ns
+     - 1.226 to 1.236 ns
+   * - Mean arrival, top clk registers
+     -
+     - 2.858 ns
+     - 1.231 ns
+   * - Mean arrival, top aclk registers
+     -
+     - 2.754 ns
+     - 1.157 ns
+
 The skew targets are not met in releases 1.1 and 1.2. The partition clocks
 its SRAM clock pins from one buffer on its clock port's net, about 1.4 ns
 ahead of its flip-flops at the slow corner, and an earlier version of the
 report left those pins out. Release 1.3 moves that buffer onto the register
-tree (release 1.3 record). On the flip-flops alone the skew within a
+tree, and meets both targets with every sink counted (table above; release
+1.3 record, Run clean-6). On the flip-flops alone the skew within a
 partition is 0.271 ns and flat 0.346 ns (slow, run clean-4). The top's clk registers are
 clocked about 0.14 ns later than the mean of the partitions at the slow
 corner and 0.01 ns at the fast one. The tap report times each level at each
