@@ -32,7 +32,8 @@ development build that wrote its views.
 Release 1.3
 -----------
 
-Release 1.3 is an ECO on release 1.2's routed levels and is in development.
+Release 1.3 is an ECO on release 1.2's routed levels. Run clean-6 built it
+and wrote its views (``views/release_1_3``); it is not signed off.
 In the top, one gate makes STEP_PENDING of the time-of-day status (interface
 specification, Top registers). In the partition, the SRAM clock buffer moves
 onto the register tree (section Clocking). The partition's pins, LEF and

@@ -310,6 +310,19 @@ Partition, release 1.3:
   rerouted. ``rebuilt`` failed, because ``views/release_1_3`` was not yet
   committed, so the verdict is SIGNOFF FAIL.
 
+Top, release 1.3: the one-gate patch and the top's round on release 1.2's
+top with clean-6's partition views, then sign-off
+(``signoff/fhlt_core_repair.toml --record``). Every check that ended passed
+but ``rebuilt`` (no committed views): 28 checks, ``lvs``, ``equiv``,
+``rtl``, ``frozen``, ``slack``, ``clocks``, ``crossings``, ``ir`` (0.37%),
+``gatesim``, ``mutants`` (30 of 30, control 20 of 20) and ``coverage``
+among them. Setup +0.358 ns (output ``s_axi_arready``), hold +0.047 ns
+(fast, ``u_axi/req_wdata[5]`` to ``u_bridge/wdata[5]``, a crossing timed
+with the clocks' 0.2 ns offset). Its ``drc`` had run for 1 h 43 min and not
+ended when this record was written, so the run's verdict, ``levels`` and
+``record`` are not known, and the top's rows of ``runs/signoff.csv`` were
+not written.
+
 .. image:: fhlt_port_repair_routed.png
    :alt: Run clean-6's release 1.3 partition: release 1.2's cells grey, the cells that the ECO round added red
 

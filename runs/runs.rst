@@ -8,7 +8,9 @@ which runs clean-3 and clean-4 repeat within 2%, and the top's from trial
 d4's build (recorded once for release 1.1), which run clean-4 repeats. The
 release 1.2 configurations' figures (``fhlt_port_pair``, ``fhlt_core_pair``)
 come from trial e16's development build (the partition's full sign-off run,
-and the top's run without its DRC check), recorded with ``--record``. Timing is at the slow
+and the top's run without its DRC check), recorded with ``--record``.
+Release 1.3's (``fhlt_port_repair``, ``fhlt_core_repair``) come from run
+clean-6, recorded with ``--record``. Timing is at the slow
 corner (setup) and the fast corner (hold), from the flow's own reports at the
 stage named. Hold before the clock tree is taken with ideal clocks and is not
 repaired yet. Area is the standard-cell area without the SRAMs.
@@ -457,6 +459,14 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 
+   * - clean-6 (make signoff at 2c4a5fb, fresh clone, RECORD=--record; release 1.1 rebuilt equal to its record, release 1.2's partition other than clean-5's)
+     - sign-off of fhlt_port_repair (rebuilt fails: views not yet committed)
+     - sign-off +0.301
+     - 0
+     - sign-off +0.033
+     - 0
+     - 0
+     - 671,947
 
 From the clock tree on, the figures come from a session of our own on the
 stage's database with both corners loaded, with placement or global-route
