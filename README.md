@@ -27,12 +27,14 @@ repeat the development build, and its partition misses setup by 0.256 ns
 (release 1.2 record). Release 1.3, ECOs on release 1.2's routed levels for
 the time-of-day status, the SRAM clock and the offset between the two clock
 pins, was built end to end by run clean-6 (`make signoff` at revision
-2c4a5fb in a fresh clone) and meets every target in the table below, the
-skew with every sink included, but is not signed off: clean-6's sign-off
-runs failed `rebuilt`, since its views were committed from that build
-afterwards, and its model table failed four rows until the `clock_pin`
-bound was raised (release 1.3 record, Run clean-6). The top's sign-off run of clean-6 passed every check that ended but
-`rebuilt`; its `drc` had not ended when this was written (1 h 43 min in).
+2c4a5fb in a fresh clone) and meets every target in the table below that
+was measured, the skew with every sink included, but is not signed off.
+Clean-6's sign-off runs failed `rebuilt`, since its views were committed
+from that build afterwards; with them committed, the partition's sign-off
+on that build gives SIGNOFF PASS. The top's run passed every check that
+ended but `rebuilt`, and its `drc` had not ended when this was written. The
+model table failed four rows until the `clock_pin` bound was raised
+(release 1.3 record, Run clean-6).
 
 ## Targets and results
 
