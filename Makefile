@@ -213,10 +213,11 @@ port-context:
 htree-layers:
 	python3 scripts/htree_layers.py $(CORE_FINAL)/6_final.def
 
-# The stricter antenna deck on both final GDS files, two threads each
+# The stricter antenna deck on both final GDS files
+# The top's GDS holds the four partitions and takes about twice as long.
 antenna-strict:
 	NUM_CORES=2 scripts/antenna_strict.sh $(PORT_FINAL)/6_final.gds fhlt_port build/antenna_strict/fhlt_port
-	NUM_CORES=2 scripts/antenna_strict.sh $(CORE_FINAL)/6_final.gds fhlt_core build/antenna_strict/fhlt_core
+	NUM_CORES=6 scripts/antenna_strict.sh $(CORE_FINAL)/6_final.gds fhlt_core build/antenna_strict/fhlt_core
 
 # Release 1.1 rebuilt, shown equal to its record
 release-1-1: core-eco
@@ -284,11 +285,9 @@ build/fhlt_port/pair/done: $(PAIR)/edits.tcl flow/scripts/patch.tcl flow/scripts
 	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_port_patch/parasitics \
 	  ECO_ANTENNA_RDB=$(CURDIR)/build/fhlt_port/pair/strict/antenna_strict.lyrdb
 	signoff run signoff/fhlt_port_pair.toml --only parasitics -D variant=pair_round1 --out build/signoff/fhlt_port_pair_round1
-	-NUM_CORES=$(PORT_THREADS) scripts/antenna_strict.sh $(PORT_ROUND1)/6_final.gds fhlt_port build/fhlt_port/pair/strict_round1
 	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=pair ECO_FROM=$(CURDIR)/$(PORT_ROUND1) \
 	  ECO_KEEP_PLACEMENT=$(CURDIR)/build/fhlt_port/pair/frozen_cells.txt \
-	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_port_pair_round1/parasitics ECO_SETUP_MARGIN=$(PORT_PAIR_SETUP_MARGIN) \
-	  ECO_ANTENNA_RDB=$(CURDIR)/build/fhlt_port/pair/strict_round1/antenna_strict.lyrdb
+	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_port_pair_round1/parasitics ECO_SETUP_MARGIN=$(PORT_PAIR_SETUP_MARGIN)
 	signoff run signoff/fhlt_port_pair.toml --only parasitics --out build/signoff/fhlt_port_pair_eco
 	touch $@
 
@@ -363,21 +362,23 @@ PORT_REPAIR_HOLD_MARGIN ?= 0.05
 # resizes on the path into u_stats/sum_latch[18] found no room and setup
 # missed by 0.252 ns (trial r4). The partition's sign-off keeps its pins and
 # outline, not its placement.
+# Of the partition's layouts before a round, only the patch's goes through
+# the stricter antenna deck. In run clean-6 the deck marked nothing after the
+# first round or after the SRAM clock move (12 and 11 minutes each), and the
+# final layout is held to it by the own checks.
 repair-port: build/fhlt_port/repair/done
 
-build/fhlt_port/repair/done: build/fhlt_port/pair/done flow/scripts/sram_clock.tcl flow/scripts/eco.tcl scripts/antenna_strict.sh
+build/fhlt_port/repair/done: build/fhlt_port/pair/done flow/scripts/sram_clock.tcl flow/scripts/eco.tcl
 	mkdir -p build/fhlt_port/repair
 	CELLS_ODB=$(PAIR_PORT)/6_final.odb CELLS_OUT=build/fhlt_port/repair/frozen_cells.txt \
 	  openroad -no_init -exit scripts/cell_names.tcl > build/fhlt_port/repair/frozen_cells.log
 	$(MAKE) -C flow/fhlt_port sram_clock NUM_CORES=$(PORT_THREADS) SRAM_CLOCK_FROM=pair \
 	  SRAM_CLOCK_PARASITICS=$(CURDIR)/$(PAIR_PORT_SPEF)
-	-NUM_CORES=$(PORT_THREADS) scripts/antenna_strict.sh $(PORT_SRAM_CLOCK)/6_final.gds fhlt_port build/fhlt_port/repair/strict
 	signoff run signoff/fhlt_port_repair.toml --only parasitics -D variant=sram_clock --out build/signoff/fhlt_port_sram_clock
 	$(MAKE) -C flow/fhlt_port eco NUM_CORES=$(PORT_THREADS) ECO_VARIANT=repair ECO_FROM=$(CURDIR)/$(PORT_SRAM_CLOCK) \
 	  ECO_KEEP_PLACEMENT=$(CURDIR)/build/fhlt_port/repair/frozen_cells.txt ECO_HOLD_MOVES=1 \
 	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_port_sram_clock/parasitics ECO_SETUP_MARGIN=$(PORT_REPAIR_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(PORT_REPAIR_HOLD_MARGIN) \
-	  ECO_ANTENNA_RDB=$(CURDIR)/build/fhlt_port/repair/strict/antenna_strict.lyrdb
+	  ECO_HOLD_MARGIN=$(PORT_REPAIR_HOLD_MARGIN)
 	signoff run signoff/fhlt_port_repair.toml --only parasitics --out build/signoff/fhlt_port_repair_eco
 	touch $@
 
@@ -422,18 +423,26 @@ REPAIR_CORE_VIEWS = PORT_VIEWS=$(CURDIR)/build/fhlt_port/views_repair FHLT_PORT_
 # corner on the round's own extraction after a round that repaired to 0
 # (trial t2), so the round repairs to a margin.
 CORE_REPAIR_HOLD_MARGIN ?= 0.05
-build/fhlt_core/repair/done: $(REPAIR)/edits.tcl repair-port-views flow/scripts/patch.tcl flow/scripts/eco.tcl
+# The stricter antenna deck reads the whole GDS, partitions included. The
+# partition's hold repair put a delay cell 99 um from its input rb_wdata[0],
+# and with the top's wire to that pin the deck marked it in u_port0 and
+# u_port2 (run clean-6), so the round puts a diode at the top beside each
+# such pin, found through the partition's database.
+build/fhlt_core/repair/done: $(REPAIR)/edits.tcl repair-port-views flow/scripts/patch.tcl flow/scripts/eco.tcl \
+	  scripts/antenna_strict.sh
 	mkdir -p build/fhlt_core/repair
 	CELLS_ODB=$(CORE_RESULTS)/6_final.odb CELLS_OUT=build/fhlt_core/repair/frozen_cells.txt \
 	  openroad -no_init -exit scripts/cell_names.tcl > build/fhlt_core/repair/frozen_cells.log
 	$(MAKE) -C flow/fhlt_core patch NUM_CORES=$(CORE_THREADS) PATCH_EDITS=$(CURDIR)/$(REPAIR)/edits.tcl \
 	  $(REPAIR_CORE_VIEWS)
+	-NUM_CORES=$(CORE_THREADS) scripts/antenna_strict.sh $(CORE_PATCH)/6_final.gds fhlt_core build/fhlt_core/repair/strict
 	signoff run signoff/fhlt_core_repair.toml --only parasitics -D variant=patch --out build/signoff/fhlt_core_patch
 	$(MAKE) -C flow/fhlt_core eco NUM_CORES=$(CORE_THREADS) ECO_VARIANT=repair ECO_FROM=$(CURDIR)/$(CORE_PATCH) \
 	  ECO_KEEP_PLACEMENT=$(CURDIR)/build/fhlt_core/repair/frozen_cells.txt \
 	  ECO_PARASITICS=$(CURDIR)/build/signoff/fhlt_core_patch/parasitics ECO_SETUP_MARGIN=$(CORE_ECO_SETUP_MARGIN) \
 	  ECO_CROSSING_SDC=$(CURDIR)/constraints/fhlt_core_func.sdc ECO_HOLD_MARGIN=$(CORE_REPAIR_HOLD_MARGIN) \
-	  $(REPAIR_CORE_VIEWS)
+	  ECO_ANTENNA_RDB=$(CURDIR)/build/fhlt_core/repair/strict/antenna_strict.lyrdb \
+	  ECO_BLOCK_ODB=$(CURDIR)/$(PORT_FINAL)/6_final.odb $(REPAIR_CORE_VIEWS)
 	signoff run signoff/fhlt_core_repair.toml --only parasitics --out build/signoff/fhlt_core_repair_eco
 	touch $@
 
@@ -456,14 +465,14 @@ signoff-repair-core: repair-views signoff-repair-port
 
 # Release 1.1 rebuilt and checked against its record, the ECOs of releases
 # 1.2 and 1.3 on it, then sign-off of release 1.3 and the own checks
-# Release 1.1's top and the top's patch are made beside the partition's ECOs,
-# which need only the partition. The partition's sign-off run goes on beside
+# Release 1.1's top, with the partition's views that it reads, and the top's
+# patch are made beside the partition's ECOs, which need only its layout. The partition's sign-off run goes on beside
 # the top's ECO and the views, and the top's beside the own checks; the top's
 # run starts once the partition's has ended, since it reads that verdict.
 # Each sign-off run and own check runs even when one before it has failed,
 # and the target fails at the end if any did.
 signoff:
-	$(MAKE) port-views
+	$(MAKE) port-eco
 	{ $(MAKE) release-1-1 && $(MAKE) repair-patch; } > build/release_1_1.log 2>&1 & top=$$!; \
 	$(MAKE) build/fhlt_port/repair/done || { wait $$top; exit 1; }; \
 	wait $$top || { tail -20 build/release_1_1.log; exit 1; }

@@ -22,6 +22,13 @@ start = "build/fhlt_core/results/ihp-sg13g2/fhlt_core/eco/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the patch adds one gate, with buffers that keep its loads off the existing drivers, and no register; the ECO round adds and resizes cells"
 
+# The kit's extra DRC rules ran for 103 minutes on release 1.2's top (trial
+# e15) and for over two hours in run clean-6, a third of make signoff. The
+# top is checked as at a release, which leaves them out above 10,000 cells,
+# and each partition's own run keeps them.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fhlt_core_func.sdc"]

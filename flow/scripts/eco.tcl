@@ -188,6 +188,69 @@ proc marker_pin {block x y} {
   return $best
 }
 
+# Partition under a point, and the point in the partition's own coordinates
+proc block_at {block x y} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { return $inst }
+  }
+  return ""
+}
+
+proc block_point {inst x y} {
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}]] }
+    MX { return [list [expr {$x - [$box xMin]}] [expr {[$box yMax] - $y}]] }
+    MY { return [list [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}]] }
+    R180 { return [list [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]] }
+  }
+  error "ECO: partition [$inst getName] has orientation [$inst getOrient]"
+}
+
+# Partition input under a marker
+# A marker that the level's GDS shows inside a partition, and the
+# partition's own GDS does not, lies on a gate whose net inside runs to an
+# input pin: the level's wire at that pin is what breaks the rule. The gate
+# is found in the partition's database (ECO_BLOCK_ODB), and the level's diode
+# goes on the net at that pin.
+set block_db ""
+proc marker_block_pin {inst x y category} {
+  global block_db
+  if {$block_db eq ""} {
+    if {![env_var_exists_and_non_empty ECO_BLOCK_ODB]} {
+      error "ECO: strict marker $category lies in partition [$inst getName], and ECO_BLOCK_ODB is not set"
+    }
+    set block_db [odb::dbDatabase_create]
+    odb::read_db $block_db $::env(ECO_BLOCK_ODB)
+  }
+  set inner [[$block_db getChip] getBlock]
+  set master [$inst getMaster]
+  if {[$inner getName] ne [$master getName]} {
+    error "ECO: ECO_BLOCK_ODB holds [$inner getName], and the marker lies in a [$master getName]"
+  }
+  set die [$inner getDieArea]
+  if {[$die xMin] != 0 || [$die yMin] != 0 || [$die dx] != [$master getWidth] || [$die dy] != [$master getHeight]} {
+    error "ECO: the die of ECO_BLOCK_ODB does not match the outline of [$master getName]"
+  }
+  lassign [block_point $inst $x $y] inner_x inner_y
+  set gate_pin [marker_pin $inner $inner_x $inner_y]
+  if {$gate_pin eq ""} {
+    error "ECO: no gate input in [$inst getName] under strict marker $category"
+  }
+  set ports [[$gate_pin getNet] getBTerms]
+  if {[llength $ports] != 1} {
+    error "ECO: strict marker $category lies on [[$gate_pin getInst] getName] in [$inst getName], whose net reaches no pin, so the partition's own round must mend it"
+  }
+  set pin [$inst findITerm [[lindex $ports 0] getName]]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    error "ECO: strict marker $category lies on an unconnected pin of [$inst getName]"
+  }
+  note "strict marker $category in [$inst getName] on [[$gate_pin getInst] getName], net of pin [[lindex $ports 0] getName]"
+  return $pin
+}
+
 # Gate pins under the markers, by name
 # The repairs below can resize or remove the gate under a marker and so
 # replace its pins; each is found again by name, or by place if its gate is
@@ -196,6 +259,12 @@ set marked_pins {}
 foreach marker $markers {
   lassign $marker category x y
   set pin [marker_pin $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  if {$pin eq ""} {
+    set partition [block_at $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    if {$partition ne ""} {
+      set pin [marker_block_pin $partition [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] $category]
+    }
+  }
   if {$pin eq ""} {
     error "ECO: no gate input under strict marker $category at ($x, $y)"
   }
@@ -301,8 +370,26 @@ dict for {name marked} $marked_pins {
   while {[$block findInst eco_diode_[incr count]] ne "NULL"} {}
   set inst [odb::dbInst_create $block $diode eco_diode_$count]
   [$inst findITerm A] connect [$pin getNet]
-  $inst setOrient [$gate getOrient]
-  $inst setLocation [$box xMax] [$box yMin]
+  if {[[$gate getMaster] isBlock]} {
+    # Outside the partition, at the edge nearest its pin
+    set shape [$pin getBBox]
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    set height [$diode getHeight]
+    set width [$diode getWidth]
+    set gaps [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+    switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+      0 { set x [expr {$x - $width / 2}]; set y [expr {[$box yMin] - 2 * $height}] }
+      1 { set x [expr {$x - $width / 2}]; set y [expr {[$box yMax] + $height}] }
+      2 { set x [expr {[$box xMin] - 2 * $width}]; set y [expr {$y - $height / 2}] }
+      3 { set x [expr {[$box xMax] + $width}]; set y [expr {$y - $height / 2}] }
+    }
+    $inst setOrient R0
+    $inst setLocation $x $y
+  } else {
+    $inst setOrient [$gate getOrient]
+    $inst setLocation [$box xMax] [$box yMin]
+  }
   $inst setPlacementStatus PLACED
   note "diode [$inst getName] on net [[$pin getNet] getName] beside $name"
 }

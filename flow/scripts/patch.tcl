@@ -22,6 +22,22 @@ set ::db [ord::get_db]
 set block $::block
 set ::leaf_limit $::env(PATCH_LEAF_FANOUT)
 
+# Each object once, in the order first seen
+# Sorting database handles orders them by address, which changes from run to
+# run. The nets' free slots and the isolation buffers' groups then changed
+# with it, and a replay of run clean-6's patch on the same start gave another
+# layout.
+proc first_of_each {objects} {
+  set seen {}
+  set result {}
+  foreach object $objects {
+    if {[dict exists $seen $object]} continue
+    dict set seen $object 1
+    lappend result $object
+  }
+  return $result
+}
+
 # Instances as they stand, to find what the edits touch
 proc instance_state {block} {
   set state {}
@@ -146,7 +162,7 @@ foreach inst $::patch_removed {
 }
 foreach inst $::patch_removed { odb::dbInst_destroy $inst }
 set dropped_nets 0
-foreach net [lsort -unique $emptied] {
+foreach net [first_of_each $emptied] {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
     incr dropped_nets
@@ -698,7 +714,7 @@ foreach net [$block getNets] {
   }
   if {$clock || ![llength $loads]} continue
   lassign [centre $driver] driver_x driver_y
-  foreach group [split_group [lsort -unique $loads] $::leaf_limit] {
+  foreach group [split_group [first_of_each $loads] $::leaf_limit] {
     set buffer [odb::dbInst_create $block $buffer_master eco_pair_isolation_[incr buffer_count]]
     set output [odb::dbNet_create $block eco_pair_isolation_net_$buffer_count]
     [$buffer findITerm A] connect $net
