@@ -69,15 +69,15 @@ fhlt_port_repair,bench_passthrough_cycles,2
 fhlt_port_repair,bench_signatures_per_frame,15
 fhlt_port_repair,bench_tx_latency_cycles,5
 fhlt_port_repair,bench_updates_lost,0
-fhlt_port_repair,cell_area_um2,671947
+fhlt_port_repair,cell_area_um2,671629
 fhlt_port_repair,core_area_um2,1.41161e+06
 fhlt_port_repair,die_area_um2,1.43217e+06
 fhlt_port_repair,excepted_endpoints,0
 fhlt_port_repair,exceptions,2
-fhlt_port_repair,hold_slack_ns,0.033071
+fhlt_port_repair,hold_slack_ns,0.032263
 fhlt_port_repair,period_ns,8.138
-fhlt_port_repair,power_mw,40.7593
-fhlt_port_repair,setup_slack_ns,0.3009
+fhlt_port_repair,power_mw,40.7412
+fhlt_port_repair,setup_slack_ns,0.305363
 fhlt_port_repair,synth_cells,24657
 fhlt_port_repair,timed_endpoints,33144
-fhlt_port_repair,wire_length_um,2.01238e+06
+fhlt_port_repair,wire_length_um,2.01212e+06
