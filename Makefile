@@ -382,11 +382,17 @@ build/fhlt_port/repair/done: build/fhlt_port/pair/done flow/scripts/sram_clock.t
 	signoff run signoff/fhlt_port_repair.toml --only parasitics --out build/signoff/fhlt_port_repair_eco
 	touch $@
 
-repair-port-views: build/fhlt_port/repair/done
+# The hand-off step empties its folder first, so it runs once: called again
+# beside the partition's sign-off, it took the SDC views away from the
+# sign-off's rebuilt check (build dev-11).
+repair-port-views: build/fhlt_port/handoff_repair/done
+
+build/fhlt_port/handoff_repair/done: build/fhlt_port/repair/done
 	$(MAKE) -C flow/fhlt_port handoff NUM_CORES=$(PORT_THREADS) ECO_VARIANT=repair VIEW_VARIANT=repair \
 	  VIEWS=$(CURDIR)/build/fhlt_port/views_repair SIGNOFF_SPEF=$(CURDIR)/$(PORT_FINAL_SPEF) \
 	  HANDOFF=$(CURDIR)/$(FINAL_VIEWS)/fhlt_port HANDOFF_SPEF=$(CURDIR)/$(PORT_FINAL_SPEF) \
 	  HANDOFF_LOGS=$(CURDIR)/build/fhlt_port/handoff_repair
+	touch $@
 
 # Top: the new RTL through the top's own synthesis, as sign-off's files.synth
 # The netlist alone, since the top's database needs the partition's views.
@@ -428,7 +434,8 @@ CORE_REPAIR_HOLD_MARGIN ?= 0.05
 # and with the top's wire to that pin the deck marked it in u_port0 and
 # u_port2 (run clean-6), so the round puts a diode at the top beside each
 # such pin, found through the partition's database.
-build/fhlt_core/repair/done: $(REPAIR)/edits.tcl repair-port-views flow/scripts/patch.tcl flow/scripts/eco.tcl \
+build/fhlt_core/repair/done: $(REPAIR)/edits.tcl build/fhlt_port/handoff_repair/done flow/scripts/patch.tcl \
+	  flow/scripts/eco.tcl \
 	  scripts/antenna_strict.sh
 	mkdir -p build/fhlt_core/repair
 	CELLS_ODB=$(CORE_RESULTS)/6_final.odb CELLS_OUT=build/fhlt_core/repair/frozen_cells.txt \
@@ -451,7 +458,7 @@ build/fhlt_core/repair/done: $(REPAIR)/edits.tcl repair-port-views flow/scripts/
 repair-views: repair-port-views repair-core-views
 	VIEWS_RUN=$(RUN_NAME) python3 scripts/views_manifest.py $(FINAL_VIEWS)
 
-repair-core-views: build/fhlt_core/repair/done repair-port-views
+repair-core-views: build/fhlt_core/repair/done build/fhlt_port/handoff_repair/done
 	$(MAKE) -j3 -C flow/fhlt_core handoff NUM_CORES=$(CORE_THREADS) ECO_VARIANT=repair $(REPAIR_CORE_VIEWS) \
 	  VIEWS=$(CURDIR)/build/fhlt_core/views_repair VIEW_SPEF_DIR=$(CURDIR)/$(CORE_FINAL_SPEF) \
 	  HANDOFF=$(CURDIR)/$(FINAL_VIEWS)/fhlt_core HANDOFF_SPEF=$(CURDIR)/$(CORE_FINAL_SPEF) \

@@ -10441,8 +10441,6 @@ module fhlt_core (cap_in_n_valid,
  wire net5119;
  wire \u_bridge/net5120 ;
  wire \u_bridge/net5121 ;
- wire net5122;
- wire net5123;
 
  sg13g2_buf_2 clk_core_delay4927 (.A(net4924),
     .X(net4925));
@@ -11424,10 +11422,6 @@ module fhlt_core (cap_in_n_valid,
     .X(net5066));
  sg13g2_dlygate4sd3_1 hold5122 (.A(net4892),
     .X(net5119));
- sg13g2_dlygate4sd3_1 hold5125 (.A(p3_txi_data[14]),
-    .X(net5122));
- sg13g2_dlygate4sd3_1 hold5126 (.A(cap_in_n_data[89]),
-    .X(net5123));
  sg13g2_buf_16 htree_arm1 (.X(clk_arm2),
     .A(clk_arm1));
  sg13g2_buf_16 htree_arm2 (.X(clk_arm3),
@@ -11638,7 +11632,7 @@ module fhlt_core (cap_in_n_valid,
     .X(net192));
  sg13g2_buf_1 input194 (.A(cap_in_n_data[88]),
     .X(net193));
- sg13g2_buf_1 input195 (.A(net5123),
+ sg13g2_buf_1 input195 (.A(cap_in_n_data[89]),
     .X(net194));
  sg13g2_buf_1 input196 (.A(cap_in_n_data[8]),
     .X(net195));
@@ -12898,7 +12892,7 @@ module fhlt_core (cap_in_n_valid,
     .X(net811));
  sg13g2_buf_1 input813 (.A(p3_txi_data[13]),
     .X(net812));
- sg13g2_buf_1 input814 (.A(net5122),
+ sg13g2_buf_1 input814 (.A(p3_txi_data[14]),
     .X(net813));
  sg13g2_buf_1 input815 (.A(p3_txi_data[15]),
     .X(net814));
