@@ -33,6 +33,23 @@ fhlt_core_pair,setup_slack_ns,0.357251
 fhlt_core_pair,synth_cells,6958
 fhlt_core_pair,timed_endpoints,13389
 fhlt_core_pair,wire_length_um,890997
+fhlt_core_repair,bench_passthrough_cycles,2
+fhlt_core_repair,bench_signatures_per_frame,15
+fhlt_core_repair,bench_tx_latency_cycles,5
+fhlt_core_repair,bench_updates_lost,0
+fhlt_core_repair,cell_area_um2,194282
+fhlt_core_repair,core_area_um2,6.79311e+06
+fhlt_core_repair,die_area_um2,6.84018e+06
+fhlt_core_repair,excepted_endpoints,2952
+fhlt_core_repair,exceptions,7
+fhlt_core_repair,hold_slack_ns,0.05153
+fhlt_core_repair,max_delays_ns,16
+fhlt_core_repair,period_ns,8.138
+fhlt_core_repair,power_mw,181.689
+fhlt_core_repair,setup_slack_ns,0.357899
+fhlt_core_repair,synth_cells,6976
+fhlt_core_repair,timed_endpoints,13389
+fhlt_core_repair,wire_length_um,891454
 fhlt_port,bench_passthrough_cycles,2
 fhlt_port,bench_signatures_per_frame,15
 fhlt_port,bench_tx_latency_cycles,5
