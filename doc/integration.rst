@@ -32,8 +32,10 @@ development build that wrote its views.
 Release 1.3
 -----------
 
-Release 1.3 is an ECO on release 1.2's routed levels. Run clean-6 built it
-and wrote its views (``views/release_1_3``); it is not signed off.
+Release 1.3 is an ECO on release 1.2's routed levels. Build dev-11 wrote
+its views (``views/release_1_3``); it is not signed off, and the context of
+its partition's models does not yet cover its top (section Timing models
+against flat timing).
 In the top, one gate makes STEP_PENDING of the time-of-day status (interface
 specification, Top registers). In the partition, the SRAM clock buffer moves
 onto the register tree (section Clocking). The partition's pins, LEF and
@@ -469,7 +471,7 @@ register tree, 0.2 ns ahead of the registers' mean.
      - 2.754 ns
      - 1.157 ns
 
-.. list-table:: Clock insertion of release 1.3, run clean-6 (scripts/tap_report.tcl)
+.. list-table:: Clock insertion of release 1.3, build dev-11 (scripts/tap_report.tcl)
    :header-rows: 1
    :widths: 46 14 14 14
 
@@ -480,27 +482,27 @@ register tree, 0.2 ns ahead of the registers' mean.
    * - Spread of the four tap arrivals
      - 150 ps
      - 13 ps
-     - 9 ps
+     - 8 ps
    * - Insertion, latest late arrival at any sink
      - 4.6 ns
-     - 3.114 ns
-     - 1.447 ns
+     - 3.053 ns
+     - 1.398 ns
    * - Skew within a partition
      - 0.5 ns
-     - 0.344 ns
-     - 0.179 ns
+     - 0.339 ns
+     - 0.167 ns
    * - Skew flat
      - 0.8 ns
-     - 0.357 ns
-     - 0.230 ns
+     - 0.352 ns
+     - 0.183 ns
    * - Mean arrival, partition sinks
      -
-     - 2.769 to 2.782 ns
-     - 1.265 to 1.274 ns
+     - 2.713 to 2.726 ns
+     - 1.229 to 1.237 ns
    * - Arrival, SRAM clock pins
      -
-     - 2.670 to 2.684 ns
-     - 1.226 to 1.236 ns
+     - 2.607 to 2.621 ns
+     - 1.185 to 1.193 ns
    * - Mean arrival, top clk registers
      -
      - 2.858 ns
@@ -515,7 +517,7 @@ its SRAM clock pins from one buffer on its clock port's net, about 1.4 ns
 ahead of its flip-flops at the slow corner, and an earlier version of the
 report left those pins out. Release 1.3 moves that buffer onto the register
 tree, and meets both targets with every sink counted (table above; release
-1.3 record, Run clean-6). On the flip-flops alone the skew within a
+1.3 record, Build dev-11). On the flip-flops alone the skew within a
 partition is 0.271 ns and flat 0.346 ns (slow, run clean-4). The top's clk registers are
 clocked about 0.14 ns later than the mean of the partitions at the slow
 corner and 0.01 ns at the fast one. The tap report times each level at each
@@ -526,56 +528,45 @@ report in full::
 
    Clock taps at slow (ns)
      pin                 late     early    middle
-     u_port0            1.203     1.088     1.146
-     u_port1            1.197     1.083     1.140
-     u_port2            1.192     1.079     1.136
-     u_port3            1.207     1.092     1.150
-     spread                 -         -     0.014
+     u_port0            1.168     1.057     1.113
+     u_port1            1.165     1.054     1.109
+     u_port2            1.160     1.049     1.104
+     u_port3            1.173     1.062     1.118
+     spread                 -         -     0.013
    Sink insertion at slow (ns)
      group              sinks       min      mean       max      skew latest late
      top clk             1438     2.692     2.858     2.903     0.211     3.048
      top aclk              99     2.747     2.754     2.759     0.012     2.897
-     u_port0             5336     1.326     2.719     2.837     1.511     2.979
-       SRAM clocks          4     1.326     1.326     1.327         -     1.393
-     u_port1             5336     1.320     2.713     2.831     1.511     2.973
-       SRAM clocks          4     1.320     1.320     1.321         -     1.387
-     u_port2             5336     1.316     2.709     2.827     1.511     2.969
-       SRAM clocks          4     1.316     1.316     1.317         -     1.382
-     u_port3             5336     1.330     2.723     2.842     1.511     2.984
-       SRAM clocks          4     1.330     1.331     1.331         -     1.398
-     flat                   -     1.316         -     2.903     1.587     3.048
+     u_port0             5406     2.563     2.721     2.902     0.339     3.047
+       SRAM clocks          4     2.615     2.616     2.616         -     2.747
+     u_port1             5406     2.560     2.718     2.899     0.339     3.044
+       SRAM clocks          4     2.612     2.613     2.613         -     2.743
+     u_port2             5406     2.555     2.713     2.894     0.339     3.039
+       SRAM clocks          4     2.607     2.607     2.608         -     2.738
+     u_port3             5406     2.569     2.726     2.907     0.339     3.053
+       SRAM clocks          4     2.621     2.621     2.621         -     2.752
+     flat                   -     2.555         -     2.907     0.352     3.053
 
    Clock taps at fast (ns)
      pin                 late     early    middle
-     u_port0            0.524     0.475     0.500
-     u_port1            0.517     0.467     0.492
-     u_port2            0.515     0.466     0.491
-     u_port3            0.526     0.476     0.501
-     spread                 -         -     0.010
+     u_port0            0.509     0.461     0.485
+     u_port1            0.504     0.456     0.480
+     u_port2            0.502     0.454     0.478
+     u_port3            0.511     0.462     0.487
+     spread                 -         -     0.008
    Sink insertion at fast (ns)
      group              sinks       min      mean       max      skew latest late
      top clk             1438     1.148     1.231     1.271     0.122     1.334
      top aclk              99     1.150     1.157     1.162     0.012     1.221
-     u_port0             5336     0.595     1.229     1.307     0.712     1.373
-       SRAM clocks          4     0.595     0.596     0.596         -     0.626
-     u_port1             5336     0.588     1.221     1.300     0.712     1.365
-       SRAM clocks          4     0.588     0.588     0.588         -     0.618
-     u_port2             5336     0.587     1.220     1.298     0.712     1.363
-       SRAM clocks          4     0.587     0.587     0.587         -     0.616
-     u_port3             5336     0.597     1.230     1.309     0.712     1.374
-       SRAM clocks          4     0.597     0.597     0.597         -     0.627
-     flat                   -     0.587         -     1.309     0.722     1.374
-
-   FAIL slow: skew in u_port0 1.511 ns over the limit of 0.500 ns
-   FAIL slow: skew in u_port1 1.511 ns over the limit of 0.500 ns
-   FAIL slow: skew in u_port2 1.511 ns over the limit of 0.500 ns
-   FAIL slow: skew in u_port3 1.511 ns over the limit of 0.500 ns
-   FAIL slow: flat skew 1.587 ns over the limit of 0.800 ns
-   FAIL fast: skew in u_port0 0.712 ns over the limit of 0.500 ns
-   FAIL fast: skew in u_port1 0.712 ns over the limit of 0.500 ns
-   FAIL fast: skew in u_port2 0.712 ns over the limit of 0.500 ns
-   FAIL fast: skew in u_port3 0.712 ns over the limit of 0.500 ns
-
+     u_port0             5406     1.163     1.236     1.330     0.167     1.396
+       SRAM clocks          4     1.191     1.192     1.192         -     1.251
+     u_port1             5406     1.157     1.230     1.325     0.167     1.391
+       SRAM clocks          4     1.186     1.186     1.186         -     1.246
+     u_port2             5406     1.156     1.229     1.323     0.167     1.389
+       SRAM clocks          4     1.185     1.185     1.185         -     1.244
+     u_port3             5406     1.164     1.237     1.331     0.167     1.398
+       SRAM clocks          4     1.193     1.193     1.193         -     1.253
+     flat                   -     1.148         -     1.331     0.183     1.398
 
 It runs from the project root on the top after its ECO round and the SPEF
 of each level's extraction by sign-off::
@@ -994,6 +985,10 @@ trial d1's top, whose clock transitions left the first context's single
 values, and from trial d3's top, whose ``u_port2/scan_in[1]`` came at 1.11 ns
 where the context allowed 1.05 ns (slow corner). A later change of the top
 must run ``make port-context`` and commit the constraints and views again.
+Release 1.3's top (build dev-11) gives the partitions' clock pins
+transitions up to 8 ps below the context's least at the slow corner (0.201
+against 0.209 ns rise), and the context has not yet been renewed for it
+(``signoff/pending``).
 
 Three gaps remain, each of the model format, and the table names them where
 a row is more than 20 ps optimistic; ``scripts/model_table.py`` holds each to
@@ -1010,8 +1005,9 @@ a bound at each corner and fails a row over it:
   Measured in clean-4: 0.031 ns fast and 0.087 ns slow through the
   partition's model, 0.039 and 0.099 ns through the top's; in clean-6, with
   release 1.3's partition: 0.032 and 0.099 ns, 0.040 and 0.110 ns (the
-  growth at the slow corner was not analysed). Bound: 0.04 and 0.11 ns,
-  0.05 and 0.12 ns.
+  growth at the slow corner was not analysed); in build dev-11 up to
+  0.117 ns through the top's model at the slow corner. Bound: 0.04 and
+  0.11 ns, 0.05 and 0.12 ns.
 - ``top_aclk``: the aclk groups of the top's own model (``s_axi_*`` hold,
   ``scan_in[9]`` and ``scan_out[9]``) read up to the bound better at the slow
   corner. The chip's driver of ``s_axi_aclk`` is not known to the model's

@@ -25,29 +25,21 @@ a ``[frozen]`` table whose start is release 1.2's layout.
 Status
 ------
 
-Release 1.3 is not signed off and has not been built end to end by ``make
-signoff``. Trials on run clean-5's build show each part working. With the
-partition's placement held, its ECO round cannot mend the setup path that
-release 1.2's clean build leaves (-0.252 ns into ``u_stats/sum_latch[18]``,
-trial r4), so the partition's ``[frozen]`` table keeps its pins, their order
-and its outline, which is what the top sees, and its hold repair may move
-start cells as in trial r3 (``ECO_HOLD_MOVES=1``). The top still keeps its
-placement.
+Release 1.3 is not signed off. Its views and recorded figures are build
+dev-11's, which is ``make signoff`` at revision cf80a42 started from run
+clean-6's release 1.1 layouts, not from an empty ``build/`` (section Build
+dev-11). Both levels' sign-off on that build passes with the views
+committed, and every own check passes but the model table's context check.
+What remains is a clean run that repeats dev-11, after the models' context
+is written again from release 1.3's top. The trials below, on run clean-5's
+build, led to the flow, and sections Run clean-6, After run clean-6 and
+Build dev-11 give the runs since.
 
-- Partition, trial r3: sign-off passes 30 checks, ``drc``, ``lvs``,
-  ``equiv``, ``gatesim``, ``mutants`` and ``ir`` among them (setup
-  +0.315 ns, hold +0.032 ns), and fails ``frozen`` (34 cells moved by the
-  hold repair) and ``record`` (no recorded row yet). Trial r4, with the
-  frozen cells locked during the hold repair, passes ``frozen`` and misses
-  setup by 0.252 ns.
-- Top, trial t3 (the one-gate patch and its round, with r3's partition
-  views): sign-off passes ``frozen``, ``equiv``, ``slack`` (+0.358 /
-  +0.052 ns, with the clocks' offset), ``clocks``, ``crossings``,
-  ``electrical``, ``sdc``, ``constrained`` and ``exceptions``; the other
-  checks were not run.
-- Flat timing of t3 with r3's partition passes (func +0.338 / +0.032 ns),
-  and the tap report with every sink passes (skew 0.338 ns in a partition
-  and 0.352 ns flat at the slow corner).
+The partition's ``[frozen]`` table keeps its pins, their order and its
+outline, which is what the top sees, and its hold repair may move start
+cells (``ECO_HOLD_MOVES=1``). With its placement held, its ECO round could
+not mend the setup path that release 1.2's clean build leaves (-0.252 ns
+into ``u_stats/sum_latch[18]``, trial r4). The top keeps its placement.
 
 Time-of-day status
 ------------------
@@ -347,6 +339,12 @@ Own checks of run clean-6:
 - Hold buffers: partition 0.62%, top 1.21% of cell area (PASS).
 - Floorplan and scan, scan shift (5,402 flops a partition, 1,537 at the
   top), four-state run, H-tree layers, TopMetal2 spacing: PASS.
+- Stricter antenna deck: partition PASS (0 markers, 893 s on 2 threads);
+  top FAIL, 4 gates marked and 24 markers (1,846 s). Each marker lies in
+  ``u_port0`` or ``u_port2`` at partition coordinates (738.4, 99.3), for
+  example ``Ant.b_Metal2 fhlt_core (778.765, 1276.975) sum_m1_m2 = 200.39``
+  and ``(778.765, 908.705) ... 201.27`` against 200. This miss was not in
+  the run's first account.
 - Model table (``make model-timing``): FAIL, 4 of 144 rows. Hold out of the
   partition through its model read 0.096 ns (``inner_out``) and 0.099 ns
   (``txo``) better than flat timing at the slow corner, over the
@@ -366,3 +364,155 @@ Still to be made: a clean run at a revision that holds these views, which
 must repeat them (``rebuilt``) and so depends on the partition flow
 repeating itself, which clean-5 and clean-6 did not do for release 1.2's
 partition; the ``--release`` runs; and the README's table on that run.
+
+After run clean-6
+-----------------
+
+Three findings on clean-6's build changed the flow at revision cf80a42.
+
+**Antenna at the partitions' pins.** The partition's hold repair put the
+delay cell ``hold14256`` 99 um from its input ``rb_wdata[0]``, joined to
+the pin on Metal2. The partition's own GDS passes the stricter deck, but at
+the top the wire from ``u_link0`` and ``u_link2`` to that pin adds enough
+metal to bring the ratio to 200.39 and 201.27. The partition's LEF carries
+no antenna figures, so neither the top's router nor sign-off's ``antenna``
+check sees the gate inside (its note: "not checked, for want of
+ANTENNAGATEAREA in the LEF: the inputs of fhlt_port"). The top's round now
+takes the deck's markers on the patched top. ``flow/scripts/eco.tcl`` finds
+a marker that lies inside a partition in the partition's own database
+(``ECO_BLOCK_ODB``), follows the gate's net to its input pin and puts a
+diode at the top beside that pin.
+
+Trial t4 is that round on clean-6's patched top. The deck gave the same 24
+markers on the patch (1,715 s on 8 threads), and the round traced all of
+them to ``rb_wdata[0]`` of ``u_port0`` and ``u_port2``, put in
+``eco_diode_1`` and ``eco_diode_2``, and otherwise made the same 26 cells
+and one resize as clean-6's round. On its result the deck found 0 markers
+(1,800 s on 6 threads), and the top's sign-off, with the kit's extra DRC
+rules left out as below, gave SIGNOFF PASS in 17 minutes: 32 checks,
+setup +0.358 ns, hold +0.052 ns. The top's netlist and LEF views came out
+equal to clean-6's. Its Liberty views moved by a few femtoseconds, and in
+its SDC views the reference pin of the AXI inputs' delays moved from
+``u_axi_reset/u_sync/stage2`` to ``stage1``, the register nearest the
+clock's mean arrival.
+
+**Repeatable patch.** Each step of release 1.2's partition was replayed on
+clean-6's build at its revision, from clean-6's own inputs. The partition's
+synthesis of the pair source gave the same netlist, sign-off's extraction
+gave the same SPEF files but for their date line, and the first ECO round
+gave the same database byte for byte. The patch did not: 258 lines of its
+netlist differ, its isolation buffers fell into other groups, and
+``check_antennas`` found 9 nets after it against clean-6's 3.
+``flow/scripts/patch.tcl`` took the nets to drop, and the new loads of each
+net, through ``lsort -unique`` on database handles, whose text holds the
+object's address, so their order changed from run to run. Both now keep the
+order in which they were first seen. Release 1.2's partitions of runs
+clean-5 and clean-6 both came from this patch, which makes its order the
+likely cause of their difference; those builds are gone, so that was not
+shown.
+
+**A shorter clean run.** Clean-6 took 4 h 40 min up to the top's sign-off,
+whose ``drc`` then ran for over two hours without ending. The run now
+leaves out the stricter deck before the partition's second pair round and
+before its repair round (each found 0 markers in clean-6, in 12 and
+11 min), since the final partition is held to the deck by the own checks.
+It makes the partition's release 1.1 views beside the pair ECO, and runs
+the top's own check with the deck on 6 threads. The top's sign-off leaves
+out the kit's extra DRC rules, as a release run does above 10,000 cells
+(``[decks] extra_rules = false``, noted on every run). They passed on
+release 1.2's top in 103 min (trial e15). Each partition's run keeps them,
+but on release 1.3's top they are not checked.
+
+With the repeatable patch, the patch was run twice on clean-6's release 1.1
+partition at revision cf80a42, once in build dev-11 below and once on its
+own, and both gave the same database, DEF, netlist and GDS byte for byte.
+
+Run clean-7 (``make signoff RUN_NAME=clean-7`` at cf80a42, fresh clone,
+empty ``build/``) ran at low priority beside build dev-11 and was stopped in
+the partition's detailed route of release 1.1, which slowed dev-11. The
+flow's stage checksums up to global routing equal clean-6's.
+
+Build dev-11
+------------
+
+Build dev-11 is ``make signoff RUN_NAME=dev-11 RECORD=--record`` at
+revision cf80a42 in a fresh clone, at 8 threads. Its ``build/`` held run
+clean-6's release 1.1 layouts of both levels (the routed and ECO variants,
+their sign-off extractions and the partition's views) and nothing else, so
+make checked them against ``runs/release_1_1_layouts.sha256`` (every layout
+OK) and began at release 1.2's ECO. It is not a clean run. Release 1.3's
+views and recorded figures in this revision are dev-11's.
+
+Partition:
+
+- Pair patch: 1,117 cells added and 143 removed, as before, with
+  ``check_antennas`` at 4 nets; the stricter deck marked 8 gates (34
+  markers, 767 s on 8 threads), which the first round took.
+- First round: before, setup -1.441 ns (slow); 48 cells added, 2 resized.
+  Second round: before, setup -0.594 ns (clean-6: -0.772 ns); 3 cells added,
+  21 resized, 2 moved.
+- SRAM clock move: registers' mean 2.096 ns, tap ``clknet_5_4_0_clk_regs``
+  at 1.791 ns, 242 um from the buffer, SRAM clock pins expected at 1.922 ns
+  against 1.896 ns.
+- Repair round on sign-off's extraction of the move: before, setup
+  +0.157 ns and hold -0.452 ns (slow), hold -0.210 ns (fast); 111 cells
+  added, 2 resized, 33 moved, one antenna repair after routing, 0 DRC
+  violations; its own extraction after it read +0.621 / +0.093 ns (slow)
+  and +2.405 / +0.041 ns (fast).
+
+Top:
+
+- Patch: 4 cells added, 11 nets rerouted. The stricter deck found 0 markers
+  on the patched top (1,437 s on 8 threads), since this partition's hold
+  repair left no delay cell far from an input pin, so the round put in no
+  diode.
+- Round: before, setup +0.154 ns (slow) and hold -0.043 ns (fast); 24 cells
+  added, 1 resized, 0 moved; its own extraction after it read +0.403 /
+  +0.348 ns (slow) and +1.017 / +0.060 ns (fast).
+
+Sign-off in dev-11 (``--record``): the partition passed 30 checks (setup
++0.305 ns, hold +0.032 ns, ``drc`` with the extra rules, ``lvs``,
+``equiv``, ``gatesim``, ``mutants`` 29 of 30 and 19 of 20, ``coverage`` 100
+/ 99.3%, ``ir`` 0.061%), the top 30 (setup +0.358 ns, hold +0.052 ns,
+``ir`` 0.370%, ``mutants`` 30 of 30 and 20 of 20, ``coverage`` 98.6 /
+97.8%). Both failed ``rebuilt``, since their views were not yet committed;
+the top failed ``levels`` as well, since the partition's run had failed.
+The partition's ``rebuilt`` also found no SDC views: make had called the
+partition's hand-off step a second time beside its sign-off, and that step
+empties its folder first. It is now a stamped target that runs once.
+
+With dev-11's views and recorded figures committed (revisions 97bcdd1 and
+095b7cc), sign-off on dev-11's build, in a checkout whose ``build/`` links
+dev-11's results and keeps a sign-off folder of its own, gave SIGNOFF PASS
+for the partition (32 checks, ``rebuilt`` and ``record`` among them) and
+for the top (33 checks, ``rebuilt``, ``levels`` and ``record`` among them),
+the top's run after the partition's.
+
+Own checks of dev-11:
+
+- Tap report, every sink: PASS. Skew within a partition 0.339 ns and flat
+  0.352 ns at the slow corner (0.167 and 0.183 ns fast), insertion 3.053 ns
+  (slow, latest late), tap spread 13 ps (slow) and 8 ps (fast). The SRAM
+  clock pins arrive at 2.607 to 2.621 ns against the partitions' sinks'
+  mean of 2.713 to 2.726 ns (slow).
+- Flat timing: PASS, func +0.329 / +0.032 ns (slow setup, fast hold), shift
+  +3.131 / +0.032 ns; hold by class at the fast corner: scan +0.059,
+  tx_input +0.163, rx_input +0.236, station +0.124, time_bus +0.227,
+  port_link +0.248, other +0.032 ns (an SRAM ``B_DIN`` pin).
+- Hold buffers: partition 0.57%, top 1.19% of cell area (PASS).
+- Floorplan and scan, scan shift (23,145 flops: 5,402 a partition, 1,537
+  at the top), four-state run, H-tree layers, TopMetal2 spacing: PASS.
+  Stricter antenna deck: partition and top 0 markers (814 s on 2 threads
+  and 1,555 s on 6 threads).
+- Model table: FAIL. The table itself has 144 rows and no miss (clock_pin
+  at most 117 ps through the top's model at the slow corner, against
+  120 ps), but the session with the partition's models failed its context
+  check: the partitions' ``clk`` pins have rise transitions of 0.201 to
+  0.206 ns and fall transitions of 0.173 to 0.179 ns at the slow corner
+  (0.083 ns rise at ``u_port1``, fast), just under the 0.209, 0.180 and
+  0.084 ns of the committed context (``constraints/fhlt_port_context_*.sdc``)
+  at which the partition's models are written. Clean-6's top lay within it.
+  The context and both levels' views are to be written again from release
+  1.3's top (``make port-context``, then the views), which changes the
+  partition's Liberty views and so the top's round; that was not done in
+  this session (``signoff/pending``, ``model_timing``).

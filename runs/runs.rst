@@ -467,6 +467,30 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 0
      - 0
      - 671,947
+   * - fhlt_core_repair t4 (clean-6's patched top, round with the stricter deck's markers: two diodes beside partition pins)
+     - sign-off
+     - sign-off +0.358
+     - 0
+     - sign-off +0.052
+     - 0
+     - 0
+     - 194,310
+   * - clean-7 (make signoff at cf80a42, fresh clone, empty build; stopped to give build dev-11 the cores)
+     - release 1.1 partition, detailed route (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - dev-11 (make signoff at cf80a42 from clean-6's release 1.1 layouts, RECORD=--record; views of release 1.3 committed from it)
+     - sign-off of both levels (rebuilt fails: views not yet committed); own checks but the model context
+     - sign-off +0.305 / +0.358
+     - 0
+     - sign-off +0.032 / +0.052
+     - 0
+     - 0
+     - 671,629 / 194,282
 
 From the clock tree on, the figures come from a session of our own on the
 stage's database with both corners loaded, with placement or global-route

@@ -22,19 +22,16 @@ beside the locked limits) gave SIGNOFF PASS at both levels and passed every
 own check of its revision; that revision's tap report left the SRAM clock
 pins out, and with them the skew targets are not met in release 1.1 (table
 below). Release 1.2, the statistics-pair change made as an ECO on release
-1.1's routed partition, is not signed off: its clean run clean-5 did not
-repeat the development build, and its partition misses setup by 0.256 ns
-(release 1.2 record). Release 1.3, ECOs on release 1.2's routed levels for
-the time-of-day status, the SRAM clock and the offset between the two clock
-pins, was built end to end by run clean-6 (`make signoff` at revision
-2c4a5fb in a fresh clone) and meets every target in the table below that
-was measured, the skew with every sink included, but is not signed off.
-Clean-6's sign-off runs failed `rebuilt`, since its views were committed
-from that build afterwards; with them committed, the partition's sign-off
-on that build gives SIGNOFF PASS. The top's run passed every check that
-ended but `rebuilt`, and its `drc` had not ended when this was written. The
-model table failed four rows until the `clock_pin` bound was raised
-(release 1.3 record, Run clean-6).
+1.1's routed partition, is not signed off (release 1.2 record). Release
+1.3, ECOs on release 1.2's routed levels for the time-of-day status, the
+SRAM clock and the offset between the two clock pins, is not signed off
+either. Its views and recorded figures come from build dev-11, which is
+`make signoff` at revision cf80a42 started from run clean-6's release 1.1
+layouts rather than from an empty `build/`, so it is not a clean run. With
+its views committed, sign-off on its build gives SIGNOFF PASS at both
+levels, and every own check passes but the model table's context check
+(release 1.3 record, Build dev-11). No clean run has yet repeated it. Before cf80a42 the partition's patch was not
+repeatable (release 1.3 record, After run clean-6).
 
 ## Targets and results
 
@@ -43,33 +40,33 @@ and for hold at the fast corner too. A cell that names another run gives
 its commit. The checks behind the figures are in the release records and the
 [run table](runs/runs.rst).
 
-| Target | Limit | Release 1.1, run clean-4 (8b1df39) | Release 1.3, run clean-6 (2c4a5fb) |
+| Target | Limit | Release 1.1, run clean-4 (8b1df39) | Release 1.3, build dev-11 (cf80a42) |
 |---|---|---|---|
-| Setup / hold, all modes and corners, partition / top | clk 8.138 ns, aclk 16.276 ns | +0.385 / +0.029 ns, +0.357 / +0.088 ns | +0.301 / +0.033 ns, +0.358 / +0.047 ns (with the clocks' 0.2 ns offset) |
-| Flat setup / hold, full parasitics | met | func +0.357 / +0.062 ns, shift +3.131 / +0.062 ns | func +0.318 / +0.033 ns, shift +3.131 / +0.033 ns |
-| Flat hold by class, fast corner | met | scan +0.062 ns at worst, every other class +0.100 ns or more | other +0.033 ns (an SRAM `B_DIN` pin), scan +0.055 ns, every other class +0.135 ns or more |
+| Setup / hold, all modes and corners, partition / top | clk 8.138 ns, aclk 16.276 ns | +0.385 / +0.029 ns, +0.357 / +0.088 ns | +0.305 / +0.032 ns, +0.358 / +0.052 ns (with the clocks' 0.2 ns offset) |
+| Flat setup / hold, full parasitics | met | func +0.357 / +0.062 ns, shift +3.131 / +0.062 ns | func +0.329 / +0.032 ns, shift +3.131 / +0.032 ns |
+| Flat hold by class, fast corner | met | scan +0.062 ns at worst, every other class +0.100 ns or more | other +0.032 ns (an SRAM `B_DIN` pin), scan +0.059 ns, every other class +0.124 ns or more |
 | Port budgets, every pin group | met | least setup +0.357 ns, least hold +0.100 ns (both `s_axi_*`) | least setup +0.358 ns, least hold +0.100 ns (both `s_axi_*`) |
-| Hand-off models against flat timing | within 20 ps or pessimistic, or a named gap in its bound | 144 rows, no miss, three named gaps | 144 rows, no miss with the `clock_pin` bound at 0.11 / 0.12 ns (slow); four misses at the former 0.09 / 0.11 ns |
+| Hand-off models against flat timing | within 20 ps or pessimistic, or a named gap in its bound | 144 rows, no miss, three named gaps | 144 rows, no miss (`clock_pin` at most 117 ps, bound 120 ps); the context check fails: the partitions' `clk` slews lie up to 8 ps under the models' context (`signoff/pending`) |
 | Bench workload (signatures per frame and port, updates lost, TX and pass-through latency) | at least 15, 0, at most 7 and 5 cycles | 15, 0, 5 and 2 cycles | 15, 0, 5 and 2 cycles |
 | Die area, top / partition | RTL-freeze outline | 6,840,177 / 1,432,166 um2 | unchanged |
 | Partition utilization at the floorplan | 54% | 54.0% (streams4, ec75618) | unchanged (ECO) |
-| H-tree tap spread / layers (arm TopMetal1, spine Metal5) | 150 ps / 90% of a net | 14 ps slow, 10 ps fast / arm 98.3 to 99.7%, spine 96.2 to 100% | 13 ps slow, 9 ps fast / unchanged |
-| Top registers against the partitions' mean insertion | 50 ps, or the offset with most margin on the worst class | clk 0.141 ns slow, 0.006 ns fast, aclk 0.037 ns slow | not measured again; the tap report gives the top's clk registers' mean 0.08 ns after the partitions' sinks' mean (slow) |
-| Clock insertion / skew in a partition / skew flat, every sink | 4.6 / 0.5 / 0.8 ns | 3.048 / 1.511 / 1.587 ns slow, 1.374 / 0.712 / 0.722 ns fast: skew not met (SRAM clock pins, `signoff/pending`; release 1.1 rebuilt in clean-5, tap report of 00a2cd5) | 3.114 / 0.344 / 0.357 ns slow, 1.447 / 0.179 / 0.230 ns fast |
-| Hold buffers | under 8% of cell area | partition 0.31%, top 0.99% | partition 0.62%, top 1.21% |
-| Static IR drop, partition / top grid | 1.5% / 1.0% | 0.061% / 0.373% (4.47 mV) | 0.061% / 0.37% (4.46 mV) |
+| H-tree tap spread / layers (arm TopMetal1, spine Metal5) | 150 ps / 90% of a net | 14 ps slow, 10 ps fast / arm 98.3 to 99.7%, spine 96.2 to 100% | 13 ps slow, 8 ps fast / arm 98.3 to 99.7%, spine 96.2 to 100% |
+| Top registers against the partitions' mean insertion | 50 ps, or the offset with most margin on the worst class | clk 0.141 ns slow, 0.006 ns fast, aclk 0.037 ns slow | not measured again; the top's clk registers' mean is 0.14 ns after the partitions' sinks' mean (slow, tap report) |
+| Clock insertion / skew in a partition / skew flat, every sink | 4.6 / 0.5 / 0.8 ns | 3.048 / 1.511 / 1.587 ns slow, 1.374 / 0.712 / 0.722 ns fast: skew not met (SRAM clock pins, `signoff/pending`; release 1.1 rebuilt in clean-5, tap report of 00a2cd5) | 3.053 / 0.339 / 0.352 ns slow, 1.398 / 0.167 / 0.183 ns fast |
+| Hold buffers | under 8% of cell area | partition 0.31%, top 0.99% | partition 0.57%, top 1.19% |
+| Static IR drop, partition / top grid | 1.5% / 1.0% | 0.061% / 0.373% (4.47 mV) | 0.061% / 0.370% (4.44 mV) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | no line over 5 um wide | no line over 5 um wide |
-| DRC (main and extra rules), LVS, stricter antenna deck | clean, ratio 200 | clean at both levels | partition clean (`drc`, `lvs`, stricter antenna deck 0 markers); top `lvs` clean, its `drc` and stricter antenna run not ended |
-| Coverage, lines / branches | 90% | partition 100 / 99.3%, top 98.6 / 97.8% (clean-1, 3484f9a) | partition 100 / 99.3%, top 98.6 / 97.8% (CI's figures for this source; clean-6's check passed) |
+| DRC (main and extra rules), LVS, stricter antenna deck | clean, ratio 200 | clean at both levels | partition clean (`drc` with the extra rules, `lvs`, stricter antenna deck 0 markers); top `drc` (main rules; the extra rules left out), `lvs` clean, stricter antenna deck 0 markers |
+| Coverage, lines / branches | 90% | partition 100 / 99.3%, top 98.6 / 97.8% (clean-1, 3484f9a) | partition 100 / 99.3%, top 98.6 / 97.8% |
 | Mutants caught, all modules | at least 26 of 30 a level | partition 29 of 30, top 30 of 30 (clean-1, 3484f9a) | partition 29 of 30, top 30 of 30 |
 | Mutants caught, control logic | at least 14 of 20 a level | partition 19 of 20, top 20 of 20 (clean-1, 3484f9a) | partition 19 of 20, top 20 of 20 |
 | Scan shift / four-state run | every scan flop / no control output unknown after reset | 22,865 of 22,865 in ten chains / none in 600 cycles | 23,145 of 23,145 (5,402 a partition, 1,537 at the top) / none in 600 cycles |
-| Recorded figures | 2% of `runs/signoff.csv` | both levels within | written by clean-6 (`RECORD=--record`); the partition's run on clean-6's build with the views committed is within |
-| Repeatable GDS | equal builds, equal checksums | top as trial d4's, partition as clean-2's and clean-3's without dates | not shown: release 1.2's partition differed between clean-5 and clean-6 |
+| Recorded figures | 2% of `runs/signoff.csv` | both levels within | written by dev-11 (`RECORD=--record`); the runs on its build with its views committed are within |
+| Repeatable GDS | equal builds, equal checksums | top as trial d4's, partition as clean-2's and clean-3's without dates | the partition's patch gave one database in two runs on one start (cf80a42); no clean run has repeated dev-11 yet |
 
 Release 1.1's coverage and mutant counts are recorded for run clean-1. The
 RTL and the benches have not changed since, and clean-4 passed both checks,
-but its counts are not recorded. Release 1.3's are run clean-6's.
+but its counts are not recorded. Release 1.3's are build dev-11's.
 
 ## Size
 
@@ -103,7 +100,7 @@ of release 1.3 (on the patched copy of the RTL), release 1.1's partition flow
 through detailed placement with its gate on macros and supplies, the
 floorplan and scan check and the early sign-off.
 
-    make signoff RUN_NAME=clean-7
+    make signoff RUN_NAME=clean-8
 
 rebuilds release 1.1 from `rtl/` and checks its layouts against
 `runs/release_1_1_layouts.sha256`, applies release 1.2's statistics-pair
@@ -111,8 +108,13 @@ ECO (`eco/stats_pair.patch` on a copy of the RTL and bench, the patch on the
 routed partition and two ECO rounds) and release 1.3's ECOs
 (`eco/time_status.patch` on that copy, `eco/time_status_edits.tcl` on the
 routed top, the SRAM clock move on the routed partition, an ECO round at
-each level), writes release 1.3's views, signs off both levels of release
-1.3 and runs the own checks. It is not part of CI. `RECORD=--record` writes
+each level, the top's with a diode beside each partition pin that the
+stricter antenna deck marks), writes release 1.3's views, signs off both
+levels of release 1.3 and runs the own checks, at 8 threads. It is not part
+of CI. Run clean-6 reached the top's sign-off after 4 h 40 min; the flow
+has been shortened since and has not yet run from an empty `build/`. The top's sign-off leaves out the kit's
+extra DRC rules, as a release run does at this size, and each partition's
+run keeps them. `RECORD=--record` writes
 the figures into `runs/signoff.csv`. `make repair-views` writes release 1.3's
 hand-off views (release 1.1's and 1.2's stay in `views/release_1_1` and
 `views/release_1_2`) and `make model-timing` compares their models with flat
@@ -128,23 +130,24 @@ CI; they run at revision 6393ffb (`make signoff` there).
   within a partition and 1.587 ns flat at the slow corner, against 0.5 and
   0.8 ns, because the partition clocks its SRAMs about 1.4 ns ahead of its
   flip-flops (`signoff/pending`, integration notes, Clocking). Release 1.3
-  meets both (0.344 and 0.357 ns, run clean-6).
+  meets both (0.339 and 0.352 ns, build dev-11).
 - Release 1.2 is not signed off: run clean-5 did not repeat trial e16, its
   partition misses setup by 0.256 ns into `u_stats/sum_latch[18]` and its
-  views differ from the committed ones. Run clean-6 built release 1.2's
-  partition once more and it differed from clean-5's from the first ECO
-  round on; the patch itself repeats. The cause was not found (release 1.2
-  and 1.3 records).
-- Release 1.3 is not signed off. `views/release_1_3` and the recorded
-  figures are run clean-6's, so a clean run at this revision has to repeat
-  clean-6's layouts, which depends on the cause above. The partition's
-  frozen check keeps its pins, pin order and outline, not its placement:
-  with the start's cells locked, its hold repair left no room for the
-  resizes that mend release 1.2's path into `u_stats/sum_latch[18]` (trial
-  r4). The `clock_pin` bound of the model table was raised to 0.11 ns
-  (partition) and 0.12 ns (top) at the slow corner with release 1.3's
-  measurement, and the integration notes give the integrator those figures.
-  Release 1.3 record, Status and Run clean-6.
+  views differ from the committed ones. Its partition's patch ordered some
+  cells by their database address, so it could not repeat; release 1.3's
+  flow now builds release 1.2's partition with that order fixed, which
+  `views/release_1_2` does not show (release 1.2 and 1.3 records).
+- Release 1.3 is not signed off. Its views and recorded figures come from
+  build dev-11, which did not start from an empty `build/`, and the model
+  table's context check fails on its top: the partitions' `clk` pins see
+  clock transitions up to 8 ps sharper than the context at which the
+  partition's models are written (`signoff/pending`). The context and the
+  views of both levels are to be written again from release 1.3's top, and
+  a clean run must then repeat them. The partition's frozen check keeps its
+  pins, pin order and outline, not its placement: with the start's cells
+  locked, its hold repair left no room for the resizes that mend release
+  1.2's path into `u_stats/sum_latch[18]` (trial r4). Release 1.3 record,
+  Status.
 
 Nothing is waived in release 1.1, and these weaknesses fail no check. The
 release 1.1 record gives each in full.
@@ -164,12 +167,13 @@ release 1.1 record gives each in full.
   TopMetal1 at the south edge (design review CC-11), and one signal
   (`bus_wdata[25]`) has wire on TopMetal1 from the detailed router
   (integration notes, Halos and routing over the block).
-- Release runs leave the kit's extra DRC rules out at this size, and density
-  is not checked.
+- The top's sign-off and the release runs leave the kit's extra DRC rules
+  out at this size. They last passed on release 1.2's top (trial e15) and
+  are not checked on release 1.3's top. Density is not checked.
 
 ## Releases
 
 - Release 1.0, revision 12575fb, run clean-3: [runs/release_1_0.rst](runs/release_1_0.rst).
 - Release 1.1, revision 8b1df39, run clean-4: [runs/release_1_1.rst](runs/release_1_1.rst).
 - Release 1.2, the statistics-pair change as an ECO on release 1.1's routed partition, not signed off (run clean-5 failed): [runs/release_1_2.rst](runs/release_1_2.rst).
-- Release 1.3, the time-of-day status, SRAM clock and clock offset as ECOs on release 1.2, built by run clean-6 at 2c4a5fb, not signed off: [runs/release_1_3.rst](runs/release_1_3.rst).
+- Release 1.3, the time-of-day status, SRAM clock and clock offset as ECOs on release 1.2, views from build dev-11 at cf80a42, not signed off: [runs/release_1_3.rst](runs/release_1_3.rst).
