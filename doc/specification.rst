@@ -278,9 +278,12 @@ A software operation takes the first cycle with none, which comes at most one
 cycle later.
 
 After every core reset both banks are written with zero, one word a cycle,
-for 512 cycles from the release. Until then ``HIST_READY`` is 0, histogram
-accesses complete with an error and no effect, and the RX path discards the
-signatures whose first word arrives.
+for 512 cycles from the release. Until then ``HIST_READY`` is 0, and
+histogram accesses complete with an error and no effect. The RX path discards
+every signature whose first word is on ``rxi`` in the first 511 of those
+cycles (at the top, before cycle *r* + 515): the RX path registers ``rxi``
+before it starts a collection, so a first word on ``rxi`` in the clear's last
+cycle is collected and its bin update reaches the bank after the clear.
 
 Pass-through station
 --------------------
