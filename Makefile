@@ -387,11 +387,11 @@ build/fhlt_port/repair/done: build/fhlt_port/pair/done flow/scripts/sram_clock.t
 # sign-off's rebuilt check (build dev-11).
 repair-port-views: build/fhlt_port/handoff_repair/done
 
-build/fhlt_port/handoff_repair/done: build/fhlt_port/repair/done
+build/fhlt_port/handoff_repair/done: build/fhlt_port/repair/done $(wildcard constraints/fhlt_port_context_*.sdc)
 	$(MAKE) -C flow/fhlt_port handoff NUM_CORES=$(PORT_THREADS) ECO_VARIANT=repair VIEW_VARIANT=repair \
 	  VIEWS=$(CURDIR)/build/fhlt_port/views_repair SIGNOFF_SPEF=$(CURDIR)/$(PORT_FINAL_SPEF) \
 	  HANDOFF=$(CURDIR)/$(FINAL_VIEWS)/fhlt_port HANDOFF_SPEF=$(CURDIR)/$(PORT_FINAL_SPEF) \
-	  HANDOFF_LOGS=$(CURDIR)/build/fhlt_port/handoff_repair
+	  HANDOFF_LOGS=$(CURDIR)/build/fhlt_port/handoff_repair CONTEXT_DIR=$(CURDIR)/constraints
 	touch $@
 
 # Top: the new RTL through the top's own synthesis, as sign-off's files.synth

@@ -971,8 +971,9 @@ computation must give the tool's value within 2 ps, or the view is not
 written; it gives it 0.0000 ns apart on every check of both levels, but for
 four checks of the top that compare one clock with data that the other
 launches, where the tool counts the check's own period. And each model is
-written at the transitions of its context, ``constraints/fhlt_port_context_CORNER.sdc``,
-which ``scripts/port_context.py`` writes from the transitions that the top
+written at the transitions of its context, ``constraints/fhlt_port_context_CORNER.sdc``
+(release 1.3; releases 1.1 and 1.2 keep theirs in ``constraints/release_1_1``, so
+that release 1.1's top rebuilds as recorded), which ``scripts/port_context.py`` writes from the transitions that the top
 gives the partition's pins (``make port-context``): for the clock, each
 edge's range over the four copies widened by 15%, the early clock taken at
 its smallest and the late one at its largest; for each data pin group its

@@ -248,10 +248,20 @@ proc flat_spef {corner} {
     set inputs [list [spef fhlt_core $corner] [spef $::partition $corner]]
     set options [list --partition [lindex $inputs 1] --instances {*}$::instances]
   }
-  set fresh [file exists $file]
+  # The joined file is kept with the names, sizes and dates of the files it
+  # was joined from, and joined again unless they are the same: a newer file
+  # alone did not tell that another level's SPEF was read.
+  set stamp {}
   foreach input $inputs {
     if {![file readable $input]} { fail "missing $input" }
-    if {$fresh && [file mtime $input] > [file mtime $file]} { set fresh 0 }
+    lappend stamp [file normalize $input] [file size $input] [file mtime $input]
+  }
+  lappend stamp $options
+  set fresh 0
+  if {[file exists $file] && [file exists $file.inputs]} {
+    set handle [open $file.inputs]
+    set fresh [expr {[read $handle] eq $stamp}]
+    close $handle
   }
   if {!$fresh} {
     file mkdir [file dirname $file]
@@ -261,6 +271,9 @@ proc flat_spef {corner} {
       fail "flat SPEF of $corner: $message"
     }
     file rename -force $file.part $file
+    set handle [open $file.inputs w]
+    puts -nonewline $handle $stamp
+    close $handle
   }
   return $file
 }

@@ -26,7 +26,8 @@ unless one of its transitions lies outside.
 
 Usage: port_context.py SLOW_LOG FAST_LOG OUT_FOLDER
 Writes OUT_FOLDER/fhlt_port_context_{slow,typ,fast}.sdc. Exits 1 on a log
-without PIN_SLEW lines, a pin in no group, or a group without a pin.
+without PIN_SLEW lines, a pin in no group, or a group without a pin (all of
+its pins tied at the top) and without a limit in the old context.
 """
 
 import fnmatch
@@ -84,9 +85,9 @@ def limits(slews):
     data = {}
     for name, _ in GROUPS:
         values = [max(max(edge) for edge in slews[p]) for p in slews if group_of[p] == name]
-        if not values:
-            raise ValueError(f"group {name} has no pin")
-        data[name] = math.ceil(max(values) * (1 + MARGIN) * 100) / 100
+        # A group whose pins are all tied at the top (port_id) has no
+        # transition; it keeps the context's old limit, or fails without one
+        data[name] = math.ceil(max(values) * (1 + MARGIN) * 100) / 100 if values else None
     return clk, data
 
 
@@ -113,13 +114,16 @@ def widen(path, clk, data):
             names = [name for name, patterns in GROUPS if pattern in patterns]
             if len(names) != 1 or side != "max":
                 raise ValueError(f"{path}: pattern {pattern} is no data group's")
-            data[names[0]] = max(data[names[0]], value)
+            data[names[0]] = value if data[names[0]] is None else max(data[names[0]], value)
     if not found:
         raise ValueError(f"{path}: no limit")
     return {edge: tuple(limits) for edge, limits in clk.items()}, data
 
 
 def write(path, corner, clk, data, note):
+    empty = [name for name, value in data.items() if value is None]
+    if empty:
+        raise ValueError(f"group {', '.join(empty)} has no pin and no earlier limit")
     with open(path, "w") as out:
         out.write(f"# {GENERATOR}\n")
         out.write(f"# Input transitions of fhlt_port's pins in fhlt_core, {corner} corner ({note})\n")

@@ -32,11 +32,14 @@ $(VIEWS)/fhlt_port.lef: $(VIEW_DB)
 
 # Each model is written at the input transitions that the top gives the
 # partition's pins at its corner (the context constraints, from flat timing
-# with the models by scripts/port_context.py).
-$(VIEWS)/fhlt_port_%.lib: $(VIEW_DB) $(ROOT)/constraints/fhlt_port_context_%.sdc
+# with the models by scripts/port_context.py). Releases 1.1 and 1.2 keep the
+# context that their top was built on; release 1.3's views take the one of
+# release 1.3's top (CONTEXT_DIR=constraints).
+CONTEXT_DIR ?= $(ROOT)/constraints/release_1_1
+$(VIEWS)/fhlt_port_%.lib: $(VIEW_DB) $(CONTEXT_DIR)/fhlt_port_context_%.sdc
 	mkdir -p $(VIEWS)
 	VIEW_KIND=$* VIEW_LIBS="$($*_LIBS)" VIEW_SPEF=$(call view_spef,$*) VIEW_OUT=$@ \
-	  VIEW_CONTEXT=$(ROOT)/constraints/fhlt_port_context_$*.sdc $(VIEW_RUN) > $(VIEWS)/$*.log 2>&1
+	  VIEW_CONTEXT=$(CONTEXT_DIR)/fhlt_port_context_$*.sdc $(VIEW_RUN) > $(VIEWS)/$*.log 2>&1
 
 PICTURE_WIDTH = 2400
 PICTURE_HEIGHT = 1906
