@@ -32,10 +32,9 @@ development build that wrote its views.
 Release 1.3
 -----------
 
-Release 1.3 is an ECO on release 1.2's routed levels. Build dev-11 wrote
-its views (``views/release_1_3``); it is not signed off, and the context of
-its partition's models does not yet cover its top (section Timing models
-against flat timing).
+Release 1.3 is an ECO on release 1.2's routed levels, signed off at
+revision 136a697 by run clean-8, which rebuilt its views
+(``views/release_1_3``) equal to the committed ones.
 In the top, one gate makes STEP_PENDING of the time-of-day status (interface
 specification, Top registers). In the partition, the SRAM clock buffer moves
 onto the register tree (section Clocking). The partition's pins, LEF and
@@ -471,7 +470,7 @@ register tree, 0.2 ns ahead of the registers' mean.
      - 2.754 ns
      - 1.157 ns
 
-.. list-table:: Clock insertion of release 1.3, build dev-11 (scripts/tap_report.tcl)
+.. list-table:: Clock insertion of release 1.3, run clean-8 (scripts/tap_report.tcl)
    :header-rows: 1
    :widths: 46 14 14 14
 
@@ -517,7 +516,7 @@ its SRAM clock pins from one buffer on its clock port's net, about 1.4 ns
 ahead of its flip-flops at the slow corner, and an earlier version of the
 report left those pins out. Release 1.3 moves that buffer onto the register
 tree, and meets both targets with every sink counted (table above; release
-1.3 record, Build dev-11). On the flip-flops alone the skew within a
+1.3 record, Run clean-8). On the flip-flops alone the skew within a
 partition is 0.271 ns and flat 0.346 ns (slow, run clean-4). The top's clk registers are
 clocked about 0.14 ns later than the mean of the partitions at the slow
 corner and 0.01 ns at the fast one. The tap report times each level at each
@@ -941,7 +940,7 @@ reference in all three):
 ``scripts/model_table.py`` then writes, for every pin group and check, the
 worst slack through the group flat and through the model into
 ``build/flat_timing/model_against_flat.rst``. The copy in these notes
-(``doc/generated/model_against_flat.rst``) is run clean-4's. A model agrees
+(``doc/generated/model_against_flat.rst``) is run clean-8's. A model agrees
 where it reads at most 20 ps better than flat timing, or worse. Slacks are low or negative in
 this table because the budgets count from the clock's edge and not from the
 registers' mean arrival; only the differences matter.
@@ -981,15 +980,16 @@ largest transition plus 35%, and no smallest, so that an early path takes an
 ideal edge. A context only widens: renewed, each limit keeps the wider of its
 old and new value. Within it every check of the model is pessimistic.
 ``make model-timing`` checks that the top's transitions lie inside it
-(``CONTEXT`` lines) and fails otherwise. The context was renewed twice: from
-trial d1's top, whose clock transitions left the first context's single
-values, and from trial d3's top, whose ``u_port2/scan_in[1]`` came at 1.11 ns
-where the context allowed 1.05 ns (slow corner). A later change of the top
+(``CONTEXT`` lines) and fails otherwise. The context was renewed three
+times: from trial d1's top, whose clock transitions left the first context's
+single values; from trial d3's top, whose ``u_port2/scan_in[1]`` came at
+1.11 ns where the context allowed 1.05 ns (slow corner); and from release
+1.3's top, whose partitions' clock pins see rise transitions down to
+0.201 ns at the slow corner (0.083 ns fast), under the 0.209 ns (0.084 ns)
+that the context allowed. Release 1.3's clock range is now 0.170 to
+0.300 ns rise and 0.147 to 0.264 ns fall at the slow corner, 0.070 to
+0.147 ns and 0.063 to 0.139 ns at the fast corner. A later change of the top
 must run ``make port-context`` and commit the constraints and views again.
-Release 1.3's top (build dev-11) gives the partitions' clock pins
-transitions up to 8 ps below the context's least at the slow corner (0.201
-against 0.209 ns rise), and the context has not yet been renewed for it
-(``signoff/pending``).
 
 Three gaps remain, each of the model format, and the table names them where
 a row is more than 20 ps optimistic; ``scripts/model_table.py`` holds each to
@@ -1006,7 +1006,7 @@ a bound at each corner and fails a row over it:
   Measured in clean-4: 0.031 ns fast and 0.087 ns slow through the
   partition's model, 0.039 and 0.099 ns through the top's; in clean-6, with
   release 1.3's partition: 0.032 and 0.099 ns, 0.040 and 0.110 ns (the
-  growth at the slow corner was not analysed); in build dev-11 up to
+  growth at the slow corner was not analysed); in run clean-8 up to
   0.117 ns through the top's model at the slow corner. Bound: 0.04 and
   0.11 ns, 0.05 and 0.12 ns.
 - ``top_aclk``: the aclk groups of the top's own model (``s_axi_*`` hold,

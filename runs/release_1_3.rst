@@ -25,15 +25,14 @@ a ``[frozen]`` table whose start is release 1.2's layout.
 Status
 ------
 
-Release 1.3 is not signed off. Its views and recorded figures are build
-dev-11's, which is ``make signoff`` at revision cf80a42 started from run
-clean-6's release 1.1 layouts, not from an empty ``build/`` (section Build
-dev-11). Both levels' sign-off on that build passes with the views
-committed, and every own check passes but the model table's context check.
-What remains is a clean run that repeats dev-11, after the models' context
-is written again from release 1.3's top. The trials below, on run clean-5's
-build, led to the flow, and sections Run clean-6, After run clean-6 and
-Build dev-11 give the runs since.
+Release 1.3 is signed off at revision 136a697 by run clean-8 (section Run
+clean-8): ``make signoff`` in a fresh clone with an empty ``build/`` gave
+SIGNOFF PASS at both levels, and every own check passed (log excerpt in
+``runs/clean_8_signoff.txt``). Its views are
+those of build dev-12, which clean-8 repeated; its recorded figures are
+build dev-11's, which dev-12 and clean-8 repeated. The trials below, on run
+clean-5's build, led to the flow, and sections Run clean-6, After run
+clean-6, Build dev-11, Build dev-12 and Run clean-8 give the runs since.
 
 The partition's ``[frozen]`` table keeps its pins, their order and its
 outline, which is what the top sees, and its hold repair may move start
@@ -516,3 +515,75 @@ Own checks of dev-11:
   1.3's top (``make port-context``, then the views), which changes the
   partition's Liberty views and so the top's round; that was not done in
   this session (``signoff/pending``, ``model_timing``).
+
+Build dev-12
+------------
+
+Build dev-12 is a copy of build dev-11's results, all given one date, in the
+main checkout at revision c970ab5, which widens the partition models'
+context from dev-11's top (``make port-context`` on dev-11's build: clock
+rise transitions down to 0.201 ns slow and 0.083 ns fast at the partitions'
+pins) and keeps release 1.1's context for releases 1.1 and 1.2. ``make
+repair-views`` there wrote the partition's Liberty views again at the new
+context (LEF and SDC views unchanged) and redid the top's patch, stricter
+deck and ECO round on them. The patched top and the round's result equal
+dev-11's (GDS and DEF checksums); the round read setup +0.107 ns (slow)
+before it, against dev-11's +0.154 ns, since the models' input checks now
+take the earlier clock edge, and made the same 24 insertions. The top's
+Liberty views change with the partition's inside.
+
+With those views committed (revision 136a697), sign-off on dev-12's build
+with ``--record`` gave SIGNOFF PASS for the partition (31 checks; setup
++0.305 ns, hold +0.032 ns) and for the top (32 checks; setup +0.358 ns,
+hold +0.052 ns), with figures equal to dev-11's recorded ones, so
+``runs/signoff.csv`` did not change. ``make model-timing`` on dev-12 passed:
+144 rows, no miss, and no context miss at either corner (3,104 checks
+each). No other own check was run on dev-12, whose layouts are dev-11's.
+
+A first attempt to start dev-12 ran ``make -n signoff``, which runs any
+recipe line that names ``$(MAKE)``; the ``signoff`` target's sign-off line
+does, so a partition sign-off started on dev-12 and was stopped. The first
+real start wrote a partition view from the flow's own extraction, since all
+files had one date and the sign-off extraction was not newer than the
+database, and was stopped; the extraction was dated after it.
+
+Run clean-8
+-----------
+
+Run clean-8 is ``make signoff RUN_NAME=clean-8`` in a fresh clone with an
+empty ``build/`` at 8 threads, without ``--record``. It started at revision
+c970ab5 at 04:51 UTC and ended at 10:03 UTC (5 h 11 min), exit 0. At 07:09,
+during release 1.2's partition ECO, the clone was moved to revision
+136a697, whose only change is release 1.3's committed views (build
+dev-12's); no step before the sign-off reads them.
+
+- Release 1.1 rebuilt equal to ``runs/release_1_1_layouts.sha256``.
+- Release 1.2's partition patch and first round equal dev-11's (GDS
+  checksum of the patch, the rounds' before and after lines); second round
+  before setup -0.594 ns, as in dev-11.
+- Release 1.3: the partition's final layout equals dev-11's (GDS
+  checksum); the top's round read setup +0.107 ns and hold -0.043 ns
+  before it and inserted 24 hold buffers, as in dev-12, and its final GDS
+  equals dev-11's and dev-12's. Every view file of both levels equals the
+  committed one.
+
+Sign-off: the partition SIGNOFF PASS, 32 checks (``rebuilt`` and
+``record`` among them; setup +0.305 ns, hold +0.032 ns, ``drc`` with the
+extra rules); the top SIGNOFF PASS, 33 checks (``rebuilt``, ``levels`` and
+``record`` among them; setup +0.358 ns, hold +0.052 ns).
+
+Own checks, all PASS:
+
+- Tap report, every sink: skew within a partition 0.339 ns and flat
+  0.352 ns at the slow corner (0.167 and 0.183 ns fast), insertion
+  3.053 ns (slow), tap spread 8 ps at the fast corner.
+- Flat timing: func +0.329 / +0.032 ns (slow setup, fast hold), shift
+  +3.131 / +0.032 ns; hold by class at the fast corner: scan +0.059,
+  tx_input +0.163, rx_input +0.236, station +0.124 ns, other +0.032 ns (an
+  SRAM ``B_DIN`` pin).
+- Model table: 144 rows, no miss (``clock_pin`` at most 117 ps through the
+  top's model, slow), and no context miss (3,104 checks at each corner).
+- Hold buffers 0.57% (partition) and 1.19% (top) of cell area; scan shift
+  of 23,145 flops (5,402 a partition, 1,537 at the top); four-state run;
+  floorplan and scan; H-tree layers; TopMetal2 spacing; stricter antenna
+  deck 0 markers at both levels (710 s on 2 threads, 1,641 s on 6).

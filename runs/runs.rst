@@ -9,8 +9,9 @@ d4's build (recorded once for release 1.1), which run clean-4 repeats. The
 release 1.2 configurations' figures (``fhlt_port_pair``, ``fhlt_core_pair``)
 come from trial e16's development build (the partition's full sign-off run,
 and the top's run without its DRC check), recorded with ``--record``.
-Release 1.3's (``fhlt_port_repair``, ``fhlt_core_repair``) come from run
-clean-6, recorded with ``--record``. Timing is at the slow
+Release 1.3's (``fhlt_port_repair``, ``fhlt_core_repair``) come from build
+dev-11, recorded with ``--record``, which build dev-12 and run clean-8
+repeat. Timing is at the slow
 corner (setup) and the fast corner (hold), from the flow's own reports at the
 stage named. Hold before the clock tree is taken with ideal clocks and is not
 repaired yet. Area is the standard-cell area without the SRAMs.
@@ -485,6 +486,22 @@ repaired yet. Area is the standard-cell area without the SRAMs.
      - 
    * - dev-11 (make signoff at cf80a42 from clean-6's release 1.1 layouts, RECORD=--record; views of release 1.3 committed from it)
      - sign-off of both levels (rebuilt fails: views not yet committed); own checks but the model context
+     - sign-off +0.305 / +0.358
+     - 0
+     - sign-off +0.032 / +0.052
+     - 0
+     - 0
+     - 671,629 / 194,282
+   * - dev-12 (dev-11's results at c970ab5: partition views at the widened context, top patch and round again; views of release 1.3 committed from it)
+     - sign-off of both levels with its views (PASS); model table
+     - sign-off +0.305 / +0.358
+     - 0
+     - sign-off +0.032 / +0.052
+     - 0
+     - 0
+     - 671,629 / 194,282
+   * - clean-8 (make signoff at c970ab5, moved to 136a697 before sign-off; fresh clone, empty build)
+     - SIGNOFF PASS at both levels, every own check PASS
      - sign-off +0.305 / +0.358
      - 0
      - sign-off +0.032 / +0.052
